@@ -1,0 +1,116 @@
+================================
+GONDOMAR-RCU integration notes
+================================
+
+One GONDOMAR-RCU sits beside each matrix engine, 144 in the accelerator. It shares the engine's
+clock spine and observes its panel-load taps, step stream, hold and result port, all on the north
+edge, and it answers on the mismatch port on the same edge. APB, the interrupt, scan and both
+resets are on the west edge, and ``clk`` at the southwest corner. The ports and their rules are
+given in the GONDOMAR-RCU interface specification.
+
+Clocks and insertion
+====================
+
+``clk`` must reach the pin at the southwest corner, where the chip's spine delivers it for the
+engine. Inside the block it runs about 445 um to the farthest tile, with at most 600 ps of
+insertion and 100 ps of skew from that pin to every flop. ``apb_pclk`` is asynchronous to
+``clk``.
+
+The input budgets (380 ps on the taps and result port, 420 ps on the step stream and hold) and the
+output budget of 470 ps on the mismatch port count from the clock arrival at the port registers of
+both sides. The engine's port-register insertion at each corner (slow, fast, typical) is therefore
+an input of the block's constraints, where it is the clock latency of every engine-facing input
+and output delay, and the block's tree is built so that its own port registers arrive at the same
+value. Until the engine's figures are given, the block's constraints carry its own mean
+port-register insertion, which is then the figure that the engine must match. Any change of the
+engine's insertion calls for a new timing run of the top.
+
+Engine obligations
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Subject
+     - Rule
+   * - arming
+     - Software arms the checker only while the engine and its DMA are idle, and writes the
+       GEMMs' ``JOB`` entries after the arming write has ended. The first transfers after arming
+       are beat 0 of a panel on each tap, the first step of a block and result beat 0.
+   * - fills
+     - Every fill is a whole panel of 512 beats in the stated beat order, with K padded to a
+       multiple of 128 by zero elements. Both buffers of a panel are full two cycles before its
+       first step.
+   * - refill
+     - A panel buffer is refilled no earlier than the cycle after the last step of its panel.
+   * - B lead
+     - B beat 255 of a panel comes at least 40 unheld cycles before the panel's first step, or at
+       least two cycles before the first step of the preceding panel's last group. Cycles in which
+       ``step_hold`` is high do not count.
+   * - steps
+     - Steps follow the group and row order of the block with ``step_first`` and ``step_last``
+       exact, and no step is presented together with ``step_hold``.
+   * - results
+     - Beats come in the fixed order (beat b is row b / 4, columns 8 (b mod 4) to
+       8 (b mod 4) + 7), INT8 words sign-extended to 48 bits, each within its window.
+   * - hold
+     - The engine's commit is frozen by the same ``step_hold``, because the mismatch bound of
+       16 cycles counts only unheld cycles.
+   * - mismatch port
+     - The port has no back-pressure. An event is one cycle of ``mis_valid``, and the engine
+       squashes the write-back of every output that it names.
+
+Scan
+====
+
+The block is full scan with 54 chains of at most 700 flops, shifted at 250 MHz on both clocks
+with ``scan_en`` high. ``scan_in[6t+c]`` and ``scan_out[6t+c]`` are chain c of tile t
+(t = 0 to 7, c = 0 to 5), bits 48 to 52 the top's ``clk`` chains and bit 53 its ``apb_pclk``
+chain. No chain crosses between clock domains. Every flop of a chain inverts the shifted data,
+and the chain lengths are handed over with the scan reports. ``scan_en`` also enables every clock
+gate, so the chip's test controller must hold it low in functional operation.
+
+Resets
+======
+
+``rst_n`` and ``apb_presetn`` are active low and asynchronous at the pins, and the block
+synchronizes each in its own domain. ``rst_n`` must stay low for at least 40 ``clk`` cycles and
+``apb_presetn`` for at least 4 ``apb_pclk`` cycles. Either can be applied alone. After every
+core reset, software must arm the checker again with the engine idle, because a core reset leaves
+it disarmed. An APB reset alone leaves checking undisturbed.
+
+SRAM power
+==========
+
+The top holds eight ``fakeram_256x64`` in four back-to-back pairs in the band across the middle
+of the die. Each SRAM is taken at 2 mW, so a pair draws 4 mW (5.7 mA at 0.7 V) in about
+1,400 um\ :sup:`2`. The block's M8 and M9 mesh is fed from bumps, and the chip's bump plan must
+put a power and ground bump pair over every SRAM pair. The static IR budget of 3% per rail is
+split as 0.3% in a tile and 2.7% at the top, measured from the bumps, so the drop outside the
+block is not part of it. Figures that rest on the abstract SRAM model are estimates.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Contents
+   * - GDS
+     - ``rcu_top`` with the eight tiles, and ``rcu_tile`` alone
+   * - LEF
+     - Abstracts of ``rcu_top`` and ``rcu_tile``
+   * - Liberty
+     - Timing models of ``rcu_top`` and ``rcu_tile`` at the slow, typical and fast corners, each
+       written in a session with one corner
+   * - netlist
+     - Verilog of both levels after routing, with the scan chains
+   * - SPEF
+     - Parasitics of both levels at each corner
+   * - SDC
+     - Constraints of both levels for the func and shift modes
+
+The Makefile builds every view from a clean checkout with the installed tools.

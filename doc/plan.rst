@@ -1,0 +1,505 @@
+============
+GONDOMAR-RCU
+============
+
+GONDOMAR-RCU is a mod-127 residue checker that sits beside one matrix engine of the training
+accelerator, one checker per engine. It snoops the operand panels as the engine's DMA fills its
+buffers, replays the engine's weight-stationary GEMM in residues in lock-step with the engine's
+step stream, folds every result word that the engine writes, and flags each output whose residues
+differ in time for the engine to squash the write-back. It is built on ASAP7 at 1.06 GHz (943 ps)
+as eight hardened tiles (``rcu_tile``) and a top level (``rcu_top``) that holds eight
+``fakeram_256x64`` SRAMs. The ports, registers and cycle-exact rules are given in the GONDOMAR-RCU
+interface specification, and the obligations of the engine and the chip in the GONDOMAR-RCU
+integration notes.
+
+Function
+========
+
+The engine computes 32x32 output blocks. Its K loop is cut into K groups of ``TERMS`` terms, and
+within each group it steps through the 32 output rows, one row a cycle. A step therefore covers one
+row of 32 columns, ``TERMS`` terms deep, which is 256 residue products at ``TERMS`` = 8. A block
+over K = 256 takes 32 groups of 32 steps, 1,024 cycles without holds, and the checker sustains 32
+products per term per cycle.
+
+For every step the top reads one A word (one row, eight K terms) from SRAM and broadcasts it to
+the eight tiles. Tile t owns columns 4t to 4t+3, one lane per column. A lane multiplies the A
+residues by the B residues of its column, adds the products to the row's accumulator with
+end-around carry and writes the accumulator back. The B residues of a K group stay in flops
+beside the lanes for the 32 steps of the group while the next group's B words are loaded from
+SRAM, one column a cycle.
+
+An output is complete at the last K group of its block (INT8) or at the last group of each
+32-term scale block (MXFP8). The result port delivers eight 48-bit words a cycle. The top folds
+each word to a residue and sends it to the tile that owns the column, where it is compared with
+the completed sum, whichever of the two arrives last. A difference is reported to the top, which
+drives the mismatch port and keeps the event in a log that software reads over APB.
+
+Formats
+=======
+
+Residues are 7-bit one's-complement values mod 127. The codes 0000000 and 1111111 both mean zero
+and compare equal, negation is bitwise inversion, and a rotation left by i bits multiplies by
+2\ :sup:`i` because 2\ :sup:`7` = 1 (mod 127).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Format
+     - Element residue
+     - Result word
+     - Compared per
+   * - INT8
+     - The signed 8-bit value mod 127.
+     - INT32, sign-extended to 48 bits.
+     - Output and block
+   * - MXFP8
+     - E4M3 element ``s eeee mmm``. Significand ``sig = m`` when ``e = 0`` and ``8 + m``
+       otherwise, rotated left by ``(max(e, 1) - 1) mod 7``, inverted when ``s = 1``.
+     - Exact sum of one 32-term scale block in units of the smallest product weight, 48-bit
+       two's complement, scales excluded.
+     - Output and scale block
+
+With bias 7 an E4M3 element is ``sig`` x 2\ :sup:`E-10` with ``E = max(e, 1)``, so subnormals
+take exponent 1 and the smallest element weight is 2\ :sup:`-9`. In units of 2\ :sup:`-9` the
+element is ``sig`` x 2\ :sup:`E-1`, whose residue is the rotation above. A product of two
+elements is ``sig_a sig_b`` x 2\ :sup:`Ea+Eb-2` in units of the smallest product weight
+2\ :sup:`-18`, and its residue is the product of the element residues. For example 0x38 (1.0)
+folds to 4, 0xB8 (-1.0) to 1111011, and 0x00 and 0x80 to the two zero codes. The E8M0 scale
+bytes on the taps lie outside the checked sums and are not read. The NaN codes 0x7F and 0xFF are
+folded by the same rule, but the engine's sum of a block that holds a NaN is outside what the
+checker can check.
+
+A result word ``W`` folds as its seven 7-bit chunks ``W[6:0]``, ``W[13:7]`` up to ``W[41:35]``
+and ``W[47:42]``, summed with end-around carry. Read as an unsigned number the word carries its
+sign bit at weight 2\ :sup:`48` too much, and 2\ :sup:`48` = 2\ :sup:`6` = 64 (mod 127), so the
+residue is the chunk sum minus 64 ``W[47]``. The all-ones word (-1) gives 63 - 64, which is
+1111110.
+
+Both result formats fit their words for every K that the job register allows (panels per block
+at most 255, so K = 128 P is at most 32,640):
+
+* INT8. A product is at most 2\ :sup:`14` in magnitude, reached only by (-128)(-128). A sum is at
+  most 32,640 x 2\ :sup:`14` = 534,773,760 in magnitude, a quarter of 2\ :sup:`31`, so the INT32
+  never wraps.
+* MXFP8. A product is at most 15 x 15 x 2\ :sup:`28` units (``sig`` up to 15, ``E`` up to 15).
+  A 32-term sum is at most 32 x 225 x 2\ :sup:`28` = 225 x 2\ :sup:`33`, below 2\ :sup:`41`, so
+  it needs 42 bits and the 48-bit word has 6 to spare.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Level
+     - Unit
+     - Contents
+   * - top
+     - tap folds (A and B)
+     - Port registers, eight element folds with a parity bit per residue, fill counters, the
+       tap's own job pointer, panel tags, SRAM write requests.
+   * - top
+     - job queue
+     - Four entries written over APB, read by two independent tap pointers.
+   * - top
+     - residue buffers
+     - Eight ``fakeram_256x64`` behind one wrapper each, four for A and four for B.
+   * - top
+     - sequencer
+     - Step and hold port registers, step checks, K-group, row and panel counters, panel states,
+       A read and B preload addressing, a two-entry read skid buffer on each read path.
+   * - top
+     - broadcast
+     - A word and B word registers at the centre of the band, driving all eight tiles.
+   * - top
+     - result fold
+     - Port registers, eight 48-bit folds in two stages, the result beat counter, routing to the
+       tile pair that owns the beat.
+   * - top
+     - collector
+     - Merges tile and error events into one event a cycle, an 8-entry queue, the mismatch port
+       register and a 16-entry log.
+   * - top
+     - registers
+     - APB slave in the ``apb_pclk`` domain, core registers in the ``clk`` domain, a four-phase
+       request and acknowledge crossing between them, the interrupt.
+   * - tile
+     - lanes (4)
+     - ``TERMS`` 7x7 mod-127 multipliers and an end-around-carry reduction each, in two stages.
+       Stage 1 reduces the 7 ``TERMS`` partial-product rows to 8 and reads the row's
+       accumulator. Stage 2 reduces those 9 rows to 2 and adds them with end-around carry.
+   * - tile
+     - B registers
+     - Current and next K group, ``TERMS`` residues with parity for each of the four columns.
+   * - tile
+     - accumulators
+     - 128 x 7 bits (32 rows x 4 columns), clock-gated by row.
+   * - tile
+     - compare store
+     - 128 slots, each empty or holding a sum, a void completion or a result residue, with
+       overrun detection.
+
+Every state element that the hold freezes is clocked through an ICG wrapper (``rcu_icg``), so
+the registered hold reaches some 80 clock-gate enables per tile rather than every flop.
+
+Pipeline
+========
+
+A transfer is at a port in cycle T. Edge n is the rising edge that ends cycle T+n-1, so the port
+register is loaded at edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Edge
+     - Step path
+     - Result path
+   * - 1
+     - step and hold port registers
+     - result port registers
+   * - 2
+     - sequencer, SRAM address flops
+     - fold stage 1
+   * - 3
+     - SRAM read (the macro samples its pins)
+     - fold stage 2
+   * - 4
+     - read data register, parity check, A broadcast register
+     - result broadcast to the owning tile pair
+   * - 5
+     - tile input register
+     - tile input register
+   * - 6
+     - lane stage 1
+     - compare store
+   * - 7
+     - lane stage 2, accumulator write
+     - collector queue
+   * - 8
+     - compare store
+     - mismatch port register
+   * - 9
+     - collector queue
+     -
+   * - 10
+     - mismatch port register
+     -
+
+The completion of an output whose last step is in cycle T reaches the compare store at edge 8 and
+the mismatch port at edge 10. A result word in cycle R reaches the store at edge 6 and the port at
+edge 8. The event is raised by whichever arrives last, in cycle max(T+10, R+8), so its latency
+from the later of T and R is at most 10 cycles, reached when the result comes no later than the
+last step, and 8 when the result comes last. The bound is 16 cycles without contention. The six
+spare cycles are kept for repeater stages that placement may call for on the broadcasts, and every
+tile keeps the same depth so that the completion events of one row reach the collector together.
+
+The hold is registered once at the top (``hold_q``, edge 1). It freezes the sequencer, the SRAM
+reads, the broadcast registers, the tile input registers, both lane stages, the accumulators and
+the B registers at every edge that ends a cycle in which ``hold_q`` is high, which is a response
+of one edge. The taps, the result path, the compare store, the collector and the mismatch port
+are not frozen, so a result that arrives during a hold is compared at once. The engine's commit is
+frozen by the same hold, so the latency bound counts only cycles in which ``hold_q`` is low. The
+exact event cycles under holds and contention are given in the interface specification.
+
+Memories
+========
+
+Each SRAM word holds eight K terms as eight bytes ``{parity, residue}``, term k in bits 8k+7:8k
+with the parity (the XOR of the residue bits) in bit 8k+7, so every byte has even parity. A panel
+covers 128 K terms, 32 rows x 128 of A or 128 x 32 columns of B, which is 512 words in two SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - SRAM instances
+     - Contents
+     - Word address
+   * - ``u_sram_a0_lo``, ``u_sram_a0_hi``, ``u_sram_a1_lo``, ``u_sram_a1_hi``
+     - A panels 0 and 1, rows 0 to 15 in lo, rows 16 to 31 in hi
+     - (row mod 16) x 16 + word
+   * - ``u_sram_b0_lo``, ``u_sram_b0_hi``, ``u_sram_b1_lo``, ``u_sram_b1_hi``
+     - B panels 0 and 1, words 0 to 7 in lo, words 8 to 15 in hi
+     - (word mod 8) x 32 + column
+
+A word is eight K terms whatever ``TERMS`` is, so the addressing does not change with the sizing
+parameter. A step of group g within its panel reads word ``(g x TERMS) / 8``. At ``TERMS`` = 4 the
+step uses the half of the word that the group's low bit selects, and one B word serves two groups.
+
+The engine steps on one panel of each operand while its DMA fills the other, so fills and reads
+normally use different macros. Two cases share a panel, and both are arranged so that they still
+use different macros. The refill of a panel may start in the cycle after its last step, and it
+writes the lo half for 256 beats while the last reads were of the hi half. The B preload of a
+panel's first group runs during the last group of the preceding panel and starts only once the lo
+half is written, so it reads lo while the fill can only be writing hi. Where a violation brings a
+write and a read to one macro in one cycle, the write wins and the violation's error is raised.
+
+Each read path (A and B) has a two-entry skid buffer because the macro samples its pins at every
+edge, so a frozen address would be read again into the next step's slot. On the first held edge
+the macro completes the read already addressed while the skid takes the word before it. On the
+second held edge the skid takes that read, and chip enable is low from the third held edge for the
+rest of the hold. At release the skid replays both words in order while the macro refills its two
+stages. No read is pending during a hold, so the macros are free for fills, and nothing relies on
+the macro holding its output while disabled, because the kit's model makes it unknown.
+
+Job queue and panel tags
+========================
+
+Software describes each GEMM ahead of time in a four-entry job queue (format, panels per block P,
+blocks N). Each tap has its own pointer into the queue and its own current job. At the first beat
+of a panel a tap continues its current job while panels are left, and otherwise takes the entry
+at its pointer. An entry is freed once both taps have taken it, so the B tap can begin the next
+GEMM while the A tap still fills the last panels of the previous one.
+
+Each of the four panel buffers carries a tag written at the first beat of its fill: the format,
+whether the panel is the first of its block and whether it is the last. Steps use the tags of the
+panels that they read, so a GEMM of another format can fill while the previous one still steps.
+The step side follows the A tag and checks that the B tag's format agrees. A panel buffer is free,
+filling, lo half written (B only) or full, and it is freed by the sequencer at the last step of
+its panel.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk``
+     - core clock
+     - 943 ps in func, 4 ns in shift. Port at the southwest corner.
+   * - ``apb_pclk``
+     - APB clock
+     - 10 ns in func, 4 ns in shift. Asynchronous to ``clk``.
+   * - func
+     - mode
+     - ``scan_en`` = 0.
+   * - shift
+     - mode
+     - ``scan_en`` = 1, both clocks at 250 MHz.
+
+Both clocks take an uncertainty of 28 ps for setup and 8 ps for hold. Setup is timed at SS
+(0.63 V, 100 C) with OCV and hold at SS and FF. The taps and the result port have an input delay
+of 380 ps, the step stream and hold 420 ps, the mismatch port an output delay of 470 ps, and the
+APB ports half the ``apb_pclk`` period. Every path between the two clock domains ends at a
+two-flop synchronizer (``rcu_sync``) or carries data that the handshake holds stable, and these
+paths are bounded by one ``clk`` period with their hold checks removed.
+
+Clock gating uses the kit's ICG cell behind the ``rcu_icg`` wrapper. Its enable includes the
+inverted registered hold, and its SE pin is tied to ``scan_en`` so that every gated clock runs
+during shift.
+
+The clock enters at the southwest corner, where the chip's spine delivers it for the engine. A
+trunk of wide wires on the upper routing layers runs north along the west edge to the band and
+east to its centre, and an H-tree drives the eight tile clock pins and the band's own registers
+from there. The tree branches east and west to the centres of the tile pairs (x about 80 and
+240 um), then to the four tile columns, then north and south to the tile pins. Each path from the
+corner pin to a tile pin is about 120 um of trunk up the west edge, 160 um east to the centre and
+164 um of H-tree, some 445 um in all. The tiles are identical hardened blocks with the same own
+insertion, so balancing the tree at the tile pins balances their flops. The band's registers are
+balanced to the tile pin arrival plus the tile's own insertion, which the tile's timing model
+gives.
+
+Insertion delay is at most 600 ps and skew at most 100 ps, flat, from the corner pin to every
+flop. The planned split is 200 ps for the tile's own tree and 400 ps from the corner pin to the
+tile pins. The port budgets count from the clock arrival at the port registers, and the engine's
+registers at the other end of these interfaces share the same spine. The insertion of the port
+registers is therefore matched to the engine. The engine's port-register insertion at each corner
+is taken as the clock latency of the I/O constraints, and the top's tree is built so that its
+port registers arrive at that value.
+
+Resets
+======
+
+``rst_n`` (core) and ``apb_presetn`` (APB) are active low and asynchronous at the pins. Each
+passes a two-flop synchronizer and one more register in its own domain and is then applied
+synchronously to every flop that needs it, because ASAP7 has no scan flop with an asynchronous
+reset. The core reset is released at the third ``clk`` edge after ``rst_n`` rises, and the top
+registers it once more, together with the disarmed state, for the tiles. A tile resets only its
+control state (slot states, event valids, the parity flag). Accumulators, B registers and
+pipeline data have no reset.
+
+``rst_n`` must stay low for at least 40 ``clk`` cycles. The longest thing that it must clear is
+the APB handshake, whose side in ``apb_pclk`` must see the core reset through its own
+synchronizer to end an access with ``pslverr`` and drop its request. That needs three
+``apb_pclk`` cycles (30 ns), and 40 cycles of 943 ps are 37.7 ns. The pipelines need two edges
+(the core and then the tiles). ``apb_presetn`` must stay low for at least 4 ``apb_pclk`` cycles,
+two to pass the synchronizer with a metastable first flop, one edge with the reset applied and one
+of margin. What each reset alone does is given in the interface specification.
+
+Scan
+====
+
+The design is full scan. The flow maps flops to ``DFFHQN`` and swaps them for ``SDFH`` by a
+script on the database, because ``scan_replace`` does not work on this kit, and stitches chains
+of at most 700 flops by placement. ``SDFH`` has only an inverted output, so each flop of a chain
+inverts the shifted data. Each clock domain has chains of its own, so no lockup latch is needed.
+Every reset is synchronous, so resets need no control during shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 28 30
+
+   * - Chains
+     - Count
+     - Ports
+     - Flops per chain, planned
+   * - tile t, chain c (t = 0 to 7)
+     - 6 each
+     - ``scan_in[6t+c]``, ``scan_out[6t+c]``
+     - about 550 (3,300 / 6)
+   * - top, ``clk`` domain
+     - 5
+     - 48 to 52
+     - at most 700 (3,500 flops in all)
+   * - top, ``apb_pclk`` domain
+     - 1
+     - 53
+     - about 100
+
+The tile exposes its chains as ``scan_in[5:0]`` and ``scan_out[5:0]``, and the top connects each
+straight to its west-edge port. In the RTL the chains are open (``scan_out`` tied to 0) and the
+flow stitches them.
+
+Size
+====
+
+The number of residue terms per lane, ``TERMS``, sets the size. It is a package parameter, planned
+at 8. Only 4 and 8 are legal within the accepted range of 4 to 8, because a K group must divide
+both the 32-term scale block and the 8-term word. The engine's step depth matches it, and
+throughput is 32 products per term per cycle at either value. ``TERMS`` stays at 8 unless the
+first synthesis shows that the size calls for 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Planned
+     - Basis
+   * - ``rcu_tile``
+     - 24,000 cells, about 3,300 flops
+     - 32 multipliers with their reductions, 896 accumulator bits, 1,152 compare-store bits,
+       512 B bits
+   * - ``rcu_top``
+     - 13,000 cells and eight SRAMs
+     - 385 result port flops and eight folds, two tap folds, sequencer and skids, collector,
+       log, APB
+   * - all levels
+     - about 205,000 cells
+     - eight tiles and the top
+
+.. list-table:: Cell counts at first synthesis
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Planned
+     - Measured
+     - Note
+   * - ``rcu_tile``
+     - 24,000
+     -
+     -
+   * - ``rcu_top``
+     - 13,000
+     -
+     -
+   * - all levels
+     - 205,000
+     -
+     -
+
+Floorplan
+=========
+
+The die is a rectangle about 1.3 times wider than tall. The tiles stand in two rows of four along
+the north and south edges, and a band of top logic runs east to west between the rows. The band
+holds the SRAMs, sequencer, broadcasts, folds and collector, so the replay source is at the
+centre of its 32 consumers.
+
+The tile outline is sized from the cell area after the scan swap, so that the placed tile stands
+at 58%. The figures below rest on the planned counts and are corrected after synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Quantity
+     - Derivation
+   * - tile cells before the swap
+     - 2,650 um\ :sup:`2` (planned)
+   * - scan swap
+     - ``SDFHx1`` is 1.35 um wide against 1.08 um for ``DFFHQNx1``, so each flop grows by
+       0.27 um x 0.27 um = 0.073 um\ :sup:`2`, and 3,300 flops add 241 um\ :sup:`2`
+   * - tile cells after the swap
+     - 2,891 um\ :sup:`2`
+   * - tile area at 58%
+     - 2,891 / 0.58 = 4,984 um\ :sup:`2`
+   * - tile outline
+     - 68.04 x 73.44 um (1,260 sites x 272 rows), 4,997 um\ :sup:`2`, 57.9%
+   * - die width
+     - 4 x 68.04 + 3 channels x 12.00 = 308.16 um, with 5.9 um at each side, 320 um
+   * - die height
+     - 320 / 1.3 = 246, so 245 um
+   * - band height
+     - 245 - 2 x 73.44 - 2 x 5.40 (north and south margins) = 87.3 um
+   * - band contents
+     - eight SRAMs of 16.72 x 42.00 um (5,617 um\ :sup:`2`) and about 1,650 um\ :sup:`2` of
+       top cells after the swap (13,000 cells at the tile's 0.11 um\ :sup:`2` a cell)
+
+The band's height follows from the outline ratio rather than from its contents, which fill about
+a quarter of it. The rest takes the repeaters of the A broadcast, the result residues and the
+hold, and the hold buffers that the SRAM inputs need at every corner.
+
+The tiles of the north row (``u_tile0`` to ``u_tile3``, west to east) are mirrored (MX), and the
+south row (``u_tile4`` to ``u_tile7``) stands in R0, so every tile faces the band with its pin
+edge. The tiles' west edges lie at x = 5.94, 85.98, 166.02 and 246.06 um.
+
+The eight SRAMs stand in the band in four back-to-back pairs, one pair per panel, with their pin
+edges facing the logic between the pairs. A pair is 33.44 x 42.00 um, its west macro in R0 with
+its pins to the west and its east macro in MY with its pins to the east. From west to east the
+pairs are A1, A0, B0 and B1, A west of the centre and B east of it, centred vertically in the
+band. The sequencer, the A read data register and the broadcast registers sit in the gap of about
+40 um at the centre, between the A0 and B0 pairs. The APB block and the mismatch log take the
+band's west end, next to their ports.
+
+All engine interfaces (``a_``, ``b_``, ``step_``, ``res_``, ``mis_``) are on the north edge,
+579 pins about 0.5 um apart. They cross the north tile row on M6 and M7 and are registered in the
+band, some 80 um from the edge. APB, ``irq``, the scan ports and both resets are on the west edge,
+194 pins. ``clk`` is at the southwest corner.
+
+Tiles route on M1 to M5 and carry their power grid on M5. The top routes on M1 to M7, over the
+tiles as well, and its straps on M6 and M7 join the tiles' M5. M8 and M9 form the power mesh, fed
+from bumps. The static IR drop of 3% per rail is split between the levels, because their
+drops add. A tile gets 0.3% and the top 2.7%, which at the typical corner (0.7 V) are 2.1 mV and
+18.9 mV. Each SRAM is taken at 2 mW, so a pair draws 4 mW (5.7 mA) in about 1,400 um\ :sup:`2`.
+A power and ground bump pair stands over every SRAM pair to feed that current straight into the
+mesh.
+
+Risks
+=====
+
+* The hold must freeze some twenty thousand flops in eight tiles within one cycle. It is
+  registered once at the centre of the band and reaches about 80 clock-gate enables per tile,
+  some 160 um from the band's centre to the farthest tile pin plus the tile's own buffer tree,
+  which is budgeted in the tile's port constraints.
+* The mod-127 multiply and reduction are the deepest logic. They are split over two lane stages
+  so that LVT cells carry most paths and the SLVT share stays under 35%. The scan swap costs
+  about 18 ps on each slow-corner path.
+* The A broadcast and the result residues reach every tile from the band's centre within one
+  cycle. If they do not, the six spare cycles of the latency bound take repeater stages.
+* The clock travels some 445 um from the corner under the 600 ps cap, and the port registers must
+  match the engine's insertion at every corner.
+* The SRAM pairs are the densest load on the top's grid, so the IR share of the top depends on a
+  bump pair over each of them.
+* The top's ``clk``-domain flops are planned near 3,000 against 3,500 for five chains of 700. If
+  synthesis gives more, a sixth chain and a new port numbering are needed.
+* The first B group after idle needs a lead from the engine. A lead below the rule voids the block
+  rather than giving false mismatches.
