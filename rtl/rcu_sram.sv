@@ -1,0 +1,21 @@
+module rcu_sram
+  import rcu_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 chip_enable,
+  input  logic                 write_enable,
+  input  logic [7:0]           address,
+  input  logic [WORD_BITS-1:0] write_data,
+  output logic [WORD_BITS-1:0] read_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
