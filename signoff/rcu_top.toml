@@ -2,7 +2,7 @@ include = "signoff/rcu_top.limits.toml"
 design = "designs/rcu_top.json"
 
 [files]
-synth = "build/flow/rcu_top/results/1_synth.v"
+synth = "build/flow/rcu_top/results/asap7/rcu_top/base/1_2_yosys.v"
 odb = "build/flow/rcu_top/final.odb"
 gds = "build/flow/rcu_top/final.gds"
 
@@ -33,3 +33,72 @@ reason = "scan flops and chains are inserted on the placed database"
 what = "unread_input"
 names = ["a_scale", "b_scale"]
 reason = "the E8M0 scales lie outside the checked sums"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte address bits are not decoded"
+
+[[timing.port]]
+name = ["clk", "apb_pclk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["a_*", "b_*", "res_*", "step_*", "apb_*", "scan_*", "rst_n"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["mis_*", "irq"]
+load_ff = 10
+
+[[timing.port]]
+name = ["a_*", "b_*", "res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["step_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["mis_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["irq"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["irq"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3772]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3772]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 1.6]

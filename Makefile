@@ -1,0 +1,70 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PYTHON ?= python3
+SIGNOFF_THREADS ?= 4
+RUNS := workload mxfp8 gemm_chain holds b_lead results resets apb protocol
+TERMS4_RUNS := terms4/workload terms4/mxfp8
+
+include $(ROOT)/flow/flow.mk
+
+.PHONY: test model cases cases-check bench function early early-tile early-top floorplan-check \
+  terms4 signoff views clean
+
+# continuous integration
+test: model cases-check function ci-flow early floorplan-check
+
+model:
+	cd $(ROOT) && $(PYTHON) -m pytest -q model
+
+cases:
+	cd $(ROOT) && $(PYTHON) model/gen_cases.py --out tests/cases
+
+# the committed cases must be exactly what the generator writes
+cases-check:
+	cd $(ROOT) && rm -rf build/cases && $(PYTHON) model/gen_cases.py --out build/cases
+	cd $(ROOT) && diff -r -q tests/cases build/cases
+
+# local bench build, outside the sign-off command
+BENCH_DIR := $(ROOT)/build/bench_local
+bench:
+	mkdir -p $(BENCH_DIR)
+	cd $(ROOT) && verilator --binary --timing -Wno-fatal -j $(SIGNOFF_THREADS) --top-module rcu_tb -Irtl \
+	  rtl/rcu_pkg.sv $$(ls rtl/*.sv | grep -v rcu_pkg) tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v \
+	  tb/rcu_tb.sv --Mdir $(BENCH_DIR)/obj -o rcu_tb > $(BENCH_DIR)/build.log 2>&1
+	cd $(ROOT) && for run in $(RUNS); do $(BENCH_DIR)/obj/rcu_tb +test=$$run > $(BENCH_DIR)/$$run.log 2>&1; \
+	  echo "$$run: $$(tail -n 1 $(BENCH_DIR)/$$run.log)"; done
+
+# the other legal TERMS value, on a copy of the RTL
+TERMS4_DIR := $(ROOT)/build/terms4
+terms4:
+	rm -rf $(TERMS4_DIR) && mkdir -p $(TERMS4_DIR)/rtl
+	cp $(ROOT)/rtl/*.sv $(TERMS4_DIR)/rtl/
+	sed -i 's/localparam int TERMS = 8;/localparam int TERMS = 4;/' $(TERMS4_DIR)/rtl/rcu_pkg.sv
+	grep -q 'localparam int TERMS = 4;' $(TERMS4_DIR)/rtl/rcu_pkg.sv
+	cd $(ROOT) && verilator --binary --timing -Wno-fatal -j $(SIGNOFF_THREADS) --top-module rcu_tb -I$(TERMS4_DIR)/rtl \
+	  $(TERMS4_DIR)/rtl/rcu_pkg.sv $$(ls $(TERMS4_DIR)/rtl/*.sv | grep -v rcu_pkg) tb/models/fakeram_256x64.v \
+	  tb/models/ICGx1_ASAP7_75t_R.v tb/rcu_tb.sv --Mdir $(TERMS4_DIR)/obj -o rcu_tb > $(TERMS4_DIR)/build.log 2>&1
+	cd $(ROOT) && status=0; for run in $(TERMS4_RUNS); do $(TERMS4_DIR)/obj/rcu_tb +test=$$run > $(TERMS4_DIR)/$$(basename $$run).log 2>&1; \
+	  last=$$(tail -n 1 $(TERMS4_DIR)/$$(basename $$run).log); echo "$$run: $$last"; \
+	  grep -q '^BENCH PASS' $(TERMS4_DIR)/$$(basename $$run).log || status=1; done; exit $$status
+
+# sign-off groups that need only the sources
+function:
+	cd $(ROOT) && signoff run signoff/rcu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) \
+	  --out build/signoff/ci_function
+
+ci-flow: rcu_tile-place rcu_top-synth
+
+early: early-tile early-top
+
+early-tile: rcu_tile-place
+	cd $(ROOT) && signoff run signoff/rcu_tile.toml --early build/flow/rcu_tile/5_place.odb -j $(SIGNOFF_THREADS) \
+	  --out build/signoff/early_rcu_tile
+
+early-top: rcu_top-synth
+	cd $(ROOT) && signoff run signoff/rcu_top.toml --early $(rcu_top_NETLIST) -j $(SIGNOFF_THREADS) \
+	  --out build/signoff/early_rcu_top
+
+floorplan-check: rcu_tile-check
+
+clean:
+	rm -rf $(ROOT)/build/*

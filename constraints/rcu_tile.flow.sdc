@@ -1,0 +1,2 @@
+set mode flow
+source [file join [file dirname [info script]] rcu_tile.sdc]

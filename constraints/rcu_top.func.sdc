@@ -1,0 +1,2 @@
+set mode func
+source [file join [file dirname [info script]] rcu_top.sdc]

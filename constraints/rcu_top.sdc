@@ -1,0 +1,95 @@
+source /opt/signoff/sdc.tcl
+
+# core clock
+set core_period [dict get {func 943 shift 4000 flow 943} $mode]
+create_clock -name clk -period $core_period [get_ports clk]
+
+# apb clock
+set apb_period [dict get {func 10000 shift 4000 flow 10000} $mode]
+create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAM has a typical view only, so it is derated 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# scan_en is 0 in functional mode and 1 in shift mode, where it selects the scan input of every flop and opens every clock gate
+# the flow leaves it free, so that its tree is buffered and the shift paths get hold repair
+if {$mode ne "flow"} {
+  set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk apb_pclk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival apb_pclk]
+
+# operand taps and result port
+set_input_delay {*}$core_outside -max 380 [get_ports {a_* b_* res_*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {a_* b_* res_*}]
+
+# step stream and hold
+set_input_delay {*}$core_outside -max 420 [get_ports step_*]
+set_input_delay {*}$core_outside -min 0 [get_ports step_*]
+
+# mismatch port
+set_output_delay {*}$core_outside -max 470 [get_ports mis_*]
+set_output_delay {*}$core_outside -min 0 [get_ports mis_*]
+
+# apb port and interrupt
+set apb_budget [expr {0.5 * $apb_period}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
+set_input_delay {*}$apb_outside -max $apb_budget $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max $apb_budget $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# scan chains, the last one in the apb domain
+set apb_chain 53
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set core_scan_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+set apb_scan_budget [expr {0.4 * $apb_period}]
+set_input_delay {*}$apb_outside -max $apb_scan_budget [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay {*}$apb_outside -min 0 [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb_outside -max $apb_scan_budget [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
+
+# resets
+# rst_n is asynchronous and reaches only the first stage of its synchronizer, so it is bounded to one core period and has no hold check
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# apb_presetn is asynchronous and reaches only the first stage of its synchronizer, so it is bounded to one apb period and has no hold check
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports apb_presetn]
+set_false_path -hold -from [get_ports apb_presetn]
+
+# clock domain crossing
+# the apb handshake keeps its data stable from the request to the synchronized acknowledge, so paths from the core are bounded to one core period, well inside the two-flop synchronizer, and need no hold check
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+# paths from the apb side follow the same handshake in the other direction and are bounded alike
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

@@ -1,0 +1,47 @@
+set platform_dir /opt/orfs/flow/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set project_root $::env(PROJECT_ROOT)
+set build_dir $::env(BUILD_DIR)
+source $project_root/flow/$::env(DESIGN)/settings.tcl
+
+# libraries
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$corners
+foreach vt {LVT RVT SLVT} {
+  foreach corner $corners {
+    set process [dict get {slow SS fast FF typical TT} $corner]
+    foreach file [list \
+      asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+      asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+      asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+      asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib] {
+      read_liberty -corner $corner $lib_dir/$file
+    }
+  }
+}
+foreach {corner view} [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : {}}] {
+  if {$corner in $corners} {
+    read_liberty -corner $corner $view
+  }
+}
+
+# physical views
+if {![info exists input_db]} {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach view [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : {}}] {
+    read_lef $view
+  }
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+} else {
+  read_db $build_dir/$input_db
+}
+
+# cells kept out of repair
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* TIEHI* TIELO*}
+
+source $platform_dir/setRC.tcl

@@ -1,0 +1,29 @@
+set input_db 4_scan.odb
+source $::env(PROJECT_ROOT)/flow/load.tcl
+source $project_root/flow/scan_stitch.tcl
+set design $::env(DESIGN)
+read_sdc $project_root/constraints/$design.flow.sdc
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# repair stays in LVT and RVT, so the SLVT share is only what is added here by choice
+set_dont_use *_ASAP7_75t_SL
+
+# global placement and scan chains
+global_placement -skip_io -density $place_density
+source $project_root/flow/$design/chains.tcl
+source $project_root/flow/$design/pins.tcl
+global_placement -timing_driven -density $place_density
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/5_place.odb
