@@ -1,7 +1,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PYTHON ?= python3
 SIGNOFF_THREADS ?= 4
-RUNS := workload mxfp8 gemm_chain holds b_lead results resets apb protocol
+RUNS := workload results mxfp8 gemm_chain holds b_lead resets apb protocol
 TERMS4_RUNS := terms4/workload terms4/mxfp8
 
 include $(ROOT)/flow/flow.mk

@@ -55,11 +55,11 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
+      "+test=results",
       "+test=mxfp8",
       "+test=gemm_chain",
       "+test=holds",
       "+test=b_lead",
-      "+test=results",
       "+test=resets",
       "+test=apb",
       "+test=protocol"

@@ -66,11 +66,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=results",
       "+test=mxfp8",
       "+test=gemm_chain",
       "+test=holds",
       "+test=b_lead",
-      "+test=results",
       "+test=resets",
       "+test=apb",
       "+test=protocol"
