@@ -30,8 +30,9 @@ bench:
 	cd $(ROOT) && verilator --binary --timing -Wno-fatal -j $(SIGNOFF_THREADS) --top-module rcu_tb -Irtl \
 	  rtl/rcu_pkg.sv $$(ls rtl/*.sv | grep -v rcu_pkg) tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v \
 	  tb/rcu_tb.sv --Mdir $(BENCH_DIR)/obj -o rcu_tb > $(BENCH_DIR)/build.log 2>&1
-	cd $(ROOT) && for run in $(RUNS); do $(BENCH_DIR)/obj/rcu_tb +test=$$run > $(BENCH_DIR)/$$run.log 2>&1; \
-	  echo "$$run: $$(tail -n 1 $(BENCH_DIR)/$$run.log)"; done
+	cd $(ROOT) && status=0; for run in $(RUNS); do $(BENCH_DIR)/obj/rcu_tb +test=$$run > $(BENCH_DIR)/$$run.log 2>&1; \
+	  echo "$$run: $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log || echo 'no verdict')"; \
+	  grep -q '^BENCH PASS' $(BENCH_DIR)/$$run.log || status=1; done; exit $$status
 
 # the other legal TERMS value, on a copy of the RTL
 TERMS4_DIR := $(ROOT)/build/terms4
@@ -44,7 +45,7 @@ terms4:
 	  $(TERMS4_DIR)/rtl/rcu_pkg.sv $$(ls $(TERMS4_DIR)/rtl/*.sv | grep -v rcu_pkg) tb/models/fakeram_256x64.v \
 	  tb/models/ICGx1_ASAP7_75t_R.v tb/rcu_tb.sv --Mdir $(TERMS4_DIR)/obj -o rcu_tb > $(TERMS4_DIR)/build.log 2>&1
 	cd $(ROOT) && status=0; for run in $(TERMS4_RUNS); do $(TERMS4_DIR)/obj/rcu_tb +test=$$run > $(TERMS4_DIR)/$$(basename $$run).log 2>&1; \
-	  last=$$(tail -n 1 $(TERMS4_DIR)/$$(basename $$run).log); echo "$$run: $$last"; \
+	  echo "$$run: $$(grep -E '^BENCH (PASS|FAIL)' $(TERMS4_DIR)/$$(basename $$run).log || echo 'no verdict')"; \
 	  grep -q '^BENCH PASS' $(TERMS4_DIR)/$$(basename $$run).log || status=1; done; exit $$status
 
 # sign-off groups that need only the sources

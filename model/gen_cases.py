@@ -10,16 +10,26 @@ import rcu_model as m
 APB_LAGS = (8, 30, 70)
 
 RULES = [
-    "rules: a step at port cycle T is issued at T+1; its completion is compared at the 6th cycle after T+1 with",
-    "the registered hold low (T+7 unheld), and its event is on mis_valid 3 cycles later (T+10)",
-    "a result at port cycle R is compared at R+5 and its event is on mis_valid at R+8; results are never frozen",
-    "a fill beat at port cycle t is taken at t+1; beat 511 (FULL) and B beat 255 (lo half) count from t+2,",
-    "so a panel may be stepped from t+1 and a refill beat 0 is legal from the cycle after the last step",
-    "the group 0 preload after idle needs 32 cycles with step_hold low strictly between B beat 255 and the first step",
-    "a protocol error found at T+1 is on mis_valid at T+4 (row 0 or the step's row, columns 0, mis_error 1);",
-    "a disarming error disarms from T+3",
-    "a step that finds its group not loaded drops the rest of that group's preload, so the next group loads in time",
-    "tile events of one cycle: completion side, then result side (merged when the row is equal), then causes in bit order",
+    "rules: port cycle X is the cycle whose ending edge samples a transfer; hold_q in cycle c is step_hold of c-1",
+    "a step at T is examined and issued at T+1; its completion reaches the compare store at the end of the 6th cycle",
+    "from T+2 on with hold_q low (T+7 without holds), and its event is on mis_valid 3 cycles later (T+10)",
+    "a result at R reaches the compare store at R+5 and its event is on mis_valid at R+8; results are never frozen",
+    "a completion and a result on one slot in one cycle: completion first, so the compare event is a result-side one",
+    "a fill beat at t is written at the end of t+2; a panel whose later operand's beat 511 is at F may be stepped",
+    "from F+1 (a step at F is NOT_FILLED); B beat 255 at L counts as the lo half written from L+3",
+    "a refill beat 0 is legal from the cycle after the panel's last step",
+    "the first group of a panel is loaded when at least 32 cycles of max(L+3, P0+1) .. T have hold_q low (L: B beat 255,",
+    "P0: row 0 of the preceding panel's last group, T: the first step), so the least lead after idle is 34 unheld cycles",
+    "a step that finds its group not loaded voids its block and drops the rest of that group's preload, and the",
+    "next group's preload starts in that cycle; B_NOT_LOADED is raised only by the first such group of a block",
+    "an error of a transfer at X is raised at X+2 and is on mis_valid at X+4; the causes of one cycle share one event",
+    "(row of the step for STEP_ORDER, NOT_FILLED and B_NOT_LOADED, else 0; columns 0; mis_error 1)",
+    "a disarming error stops the replay from X+2, so transfers from X+1 on are ignored; the armed state clears at the",
+    "end of X+2 and compare-store arrivals from X+4 on are dropped",
+    "events of one cycle queue in the order completion side, result side (merged on equal rows), error; 8 entries",
+    "ERROR bit 4 is reserved and reads 0",
+    "a JOB write with panels 0 or blocks 0 ends with pslverr and pushes nothing",
+    "writes to read-only registers are ignored and reads of write-only registers return 0, both without pslverr",
     "core reset: rst_n low in cycle a resets the core at the end of a+3; after rst_n rises in b the core runs from b+3",
 ]
 APB_SPACING = 100
@@ -348,15 +358,22 @@ class Engine:
             if not hold and step_index < len(steps):
                 step = steps[step_index]
                 panel = step["panel"]
-                allowed = a_done.get(panel, cycle) < cycle and b_done.get(panel, cycle) < cycle
+                visible = m.FULL_VISIBLE - 1
+                allowed = a_done.get(panel, cycle) + visible <= cycle and b_done.get(panel, cycle) + visible <= cycle
                 allowed = allowed and cycle >= self.step_gate.get(step_index, 0)
                 if step_index in self.step_spacing and previous_step is not None:
                     allowed = allowed and cycle >= previous_step + self.step_spacing[step_index]
                 if allowed and step["row"] == 0 and step["group"] % self.groups_per_panel == 0:
                     previous = group_start.get((panel - 1, self.groups_per_panel - 1))
-                    if panel in self.lead_exact or previous is None or b_lo[panel] >= previous:
-                        unheld = sum(1 for x in range(b_lo[panel] + 1, cycle) if x not in self.held)
-                        allowed = unheld >= self.lead_exact.get(panel, self.step_lead)
+                    lo = b_lo[panel]
+                    if panel in self.lead_exact:
+                        # the checker's own count: hold_q low in lo+3 .. cycle, so step_hold low in lo+2 .. cycle-1
+                        unheld = sum(1 for x in range(lo + m.LO_VISIBLE - 1, cycle) if x not in self.held)
+                        allowed = unheld >= self.lead_exact[panel]
+                    elif previous is None or lo > previous - 2:
+                        # the engine's rule: the lead less the cycles in between with step_hold high
+                        held = sum(1 for x in range(lo + 1, cycle) if x in self.held)
+                        allowed = cycle - lo - held >= self.step_lead
                 if allowed:
                     previous_step = cycle
                     port = self.case.port(cycle)
@@ -502,7 +519,7 @@ def case_gemm_chain():
     engine.gemm(m.MXFP8, 1, 1)
     engine.gemm(m.INT8, 1, 1)
     engine.a_gate = lambda engine, cycle, panel, beat: cycle >= start + 100
-    engine.step_gate = {0: start + 612}
+    engine.step_gate = {0: start + 100 + m.PANEL_BEATS}
     engine.inject(0, 0, 9, 2, 1)
     engine.inject(1, 0, 0, 0, 1)
     engine.inject(1, 3, 127, 7, -3)
@@ -511,6 +528,8 @@ def case_gemm_chain():
     steps = engine.log["steps"]
     assert steps[-1] - steps[0] + 1 == len(steps), "gemm chain has a gap"
     case.note("GEMMs INT8, MXFP8, INT8 back to back, K = 128 each, steps without a gap")
+    case.note("the third panel refills the buffers of the first from the cycle after its last step at one beat a cycle,")
+    case.note(f"and its first step ({steps[2 * m.PANEL_BEATS]}) follows its beat 511 by one cycle")
     case.note("the A tap runs 100 beats behind the B tap, so B takes the MXFP8 entry while A still fills the INT8 panel")
     case.facts += [("steps", len(steps)), ("first_step", steps[0]), ("last_step", steps[-1])]
     return finish(case, finish_cycle, (m.STEPS, m.STATUS, m.ERROR))
@@ -572,10 +591,11 @@ def case_b_lead():
     log = engine.log
     case.note("INT8 GEMM of four blocks, K = 128")
     case.note(f"block 0: B fills at half rate; the hold is high from {start + 300} until after the fill, and the first step")
-    case.note("comes after exactly 32 cycles with step_hold low following the lo half's last beat (the least that passes)")
+    case.note("finds exactly 32 cycles with hold_q low from 3 cycles after B beat 255 to the step, a lead of 34 unheld")
+    case.note("cycles, the least that passes")
     case.note("block 1: the B fill stalls before beat 250 until the last group of block 0 has started")
-    case.note("block 2: the lo half completes during a hold after block 1, and the first step comes after 31 unheld cycles:")
-    case.note("B_NOT_LOADED on row 0, the block is void and its wrong results raise nothing")
+    case.note("block 2: the lo half completes during a hold after block 1, and the first step finds 31 such cycles, a lead")
+    case.note("of 33: B_NOT_LOADED on row 0, the block is void and its wrong results raise nothing")
     case.note("block 3 follows without a gap and is checked")
     for panel in range(4):
         case.note(f"panel {panel}: lo half done at {log['b_lo'][panel]}, last step at {log['last_step'][panel]}")
@@ -656,40 +676,53 @@ def case_protocol():
     rng = random.Random(7007)
     block = Block(rng, m.INT8, 1)
 
-    # fill with the queue empty, then a late job entry
+    # fill with the queue empty and a step in hold in one cycle, then a late job entry
     cycle = rearm(case, 0, [])
     case.port(cycle).update(a_valid=1, a_data=block.a_beat(0, 0))
+    step_at(case, cycle, 0, first=1, hold=1)
     for beat in range(1, 20):
         case.port(cycle + 3 + beat).update(a_valid=1, a_data=block.a_beat(0, beat))
     case.write(cycle + 40, m.JOB, job_word(m.INT8, 1, 1))
     case.read(cycle + 140, m.STATUS)
     case.read(cycle + 240, m.ERROR)
     case.write(cycle + 340, m.ERROR, 0x3FF)
-    case.note(f"{cycle}: A beat with the queue empty: EMPTY_QUEUE, disarmed; the late JOB entry waits, later beats are ignored")
+    case.note(f"{cycle}: A beat 0 with the queue empty and a step in hold: EMPTY_QUEUE and STEP_IN_HOLD share one event")
+    case.note("(row 0) and the checker is disarmed; the late JOB entry waits and later beats are ignored")
+
+    # step with nothing filled, with B beat 0 on an empty queue in the same cycle
+    cycle = rearm(case, cycle + 440, [])
+    step_at(case, cycle + 5, 3)
+    case.port(cycle + 5).update(b_valid=1, b_data=block.b_beat(0, 0))
+    case.note(f"{cycle + 5}: step of row 3 before any fill and B beat 0 on an empty queue: NOT_FILLED and EMPTY_QUEUE")
+    case.note("share one event with the step's row")
+
+    # first step in the cycle of the last beat
+    cycle = rearm(case, cycle + 40, [(m.INT8, 1, 1)])
+    fill(case, cycle, "a", block, 0)
+    done = fill(case, cycle, "b", block, 0)
+    step_at(case, done - 1, 0, first=1)
+    case.note(f"{done - 1}: first step in the cycle of both panels' beat 511: NOT_FILLED row 0")
 
     # step_first missing on the first step
-    cycle = rearm(case, cycle + 440, [(m.INT8, 1, 1)])
+    cycle = rearm(case, done + 40, [(m.INT8, 1, 1)])
     fill(case, cycle, "a", block, 0)
     done = fill(case, cycle, "b", block, 0)
     step_at(case, done, 0, first=0)
-    case.note(f"{done}: first step without step_first: STEP_ORDER row 0")
+    case.note(f"{done}: first step without step_first, one cycle after beat 511: STEP_ORDER row 0")
 
-    # step with nothing filled
+    # wrong row in mid-group after a step in hold, with the steps going on
     cycle = rearm(case, done + 40, [(m.INT8, 1, 1)])
-    step_at(case, cycle + 5, 0, first=1)
-    case.note(f"{cycle + 5}: step before any fill: NOT_FILLED row 0")
-
-    # wrong row in mid-group, after a step in hold
-    cycle = rearm(case, cycle + 40, [(m.INT8, 1, 1)])
     fill(case, cycle, "a", block, 0)
     done = fill(case, cycle, "b", block, 0)
     for index in range(40):
         step_at(case, done + index, index % 32, first=int(index == 0))
     step_at(case, done + 40, 8, hold=1)
     step_at(case, done + 41, 8)
-    step_at(case, done + 42, 10)
+    for index in range(42, 46):
+        step_at(case, done + index, index - 32)
     case.note(f"{done + 40}: step_valid with step_hold: STEP_IN_HOLD, the step is ignored and follows unheld")
-    case.note(f"{done + 42}: row 10 where row 9 is due: STEP_ORDER row 10")
+    case.note(f"{done + 42}: row 10 where row 9 is due: STEP_ORDER row 10; the steps of rows 11 to 13 after it")
+    case.note("are ignored, because the replay stops two cycles after the failing step")
 
     # refill of a panel in the cycle of its last step
     cycle = rearm(case, done + 80, [(m.INT8, 2, 1), (m.INT8, 1, 1)])
@@ -703,8 +736,8 @@ def case_protocol():
     last = done + 511
     case.port(last).update(a_valid=1, a_data=block.a_beat(0, 0))
     case.note(f"{last}: A beat 0 of the third panel in the cycle of panel 0's last step: REFILL_EARLY")
-    case.note("FORMAT cannot be raised from the ports: both taps take the same entries in the same order, so a")
-    case.note("step always finds A and B panels of one job; PARITY needs a corrupted SRAM bit and is not reachable either")
+    case.note("ERROR bit 4 is reserved: both taps take the same entries in the same order, so a step always finds")
+    case.note("A and B panels of one job; PARITY needs a corrupted SRAM bit and cannot be raised from the ports")
     return finish(case, last + 20, (m.STATUS, m.ERROR, m.STEPS, m.LOG_ROW))
 
 
@@ -766,16 +799,30 @@ def case_resets():
 def case_apb():
     case = Case("apb")
     rng = random.Random(9009)
-    case.read(0, m.ID)
-    case.read(100, m.CTRL)
-    case.write(200, m.IRQ_EN, 1)
-    case.read(300, m.IRQ_EN)
-    case.read(400, 0x030)
-    case.write(500, 0xFFC, 0x12345678)
-    case.note("ID, CTRL, IRQ_EN, then an unmapped read and write end with pslverr")
+    case.read(0, m.ID, synced=True)
+    case.read(0, m.CTRL, synced=True)
+    case.write(0, m.IRQ_EN, 1, synced=True)
+    case.read(0, m.IRQ_EN, synced=True)
+    case.read(0, 0x02C, synced=True)
+    case.read(0, 0x030, synced=True)
+    case.write(0, 0xFFC, 0x12345678, synced=True)
+    case.read(0, 0x040 | m.CTRL, synced=True)
+    case.note("ID, CTRL and IRQ_EN, then unmapped reads and writes (0x02C and above, bits 11:6 set) end with pslverr")
+    for address in (m.ID, m.STATUS, m.STEPS, m.MISMATCHES, m.LOG_ROW, m.LOG_COLS):
+        case.write(0, address, 0xFFFFFFFF, synced=True)
+    case.read(0, m.ID, synced=True)
+    case.read(0, m.STATUS, synced=True)
+    case.read(0, m.JOB, synced=True)
+    case.read(0, m.LOG_POP, synced=True)
+    case.note("writes to the read-only registers are ignored and reads of JOB and LOG_POP return 0, without pslverr")
+    case.write(0, m.JOB, job_word(m.INT8, 0, 1), synced=True)
+    case.write(0, m.JOB, job_word(m.MXFP8, 1, 0), synced=True)
+    case.read(0, m.STATUS, synced=True)
+    case.note("JOB writes with panels 0 and with blocks 0 end with pslverr and push nothing")
+    case.sync(1)
 
     # full queue
-    cycle = rearm(case, 600, [(m.INT8, 1, 1)] * 2 + [(m.MXFP8, 1, 1)] * 2)
+    cycle = rearm(case, 10, [(m.INT8, 1, 1)] * 2 + [(m.MXFP8, 1, 1)] * 2)
     case.write(cycle, m.JOB, job_word(m.INT8, 1, 1))
     case.read(cycle + 100, m.STATUS)
     case.note(f"{cycle}: fifth JOB entry with the queue full: pslverr, no push")

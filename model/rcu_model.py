@@ -21,13 +21,13 @@ EMPTY_QUEUE = 0
 REFILL_EARLY = 1
 STEP_ORDER = 2
 NOT_FILLED = 3
-FORMAT = 4
 STEP_IN_HOLD = 5
 B_NOT_LOADED = 6
 OVERRUN = 7
 PARITY = 8
 LOG_OVERFLOW = 9
-DISARMING = {EMPTY_QUEUE, REFILL_EARLY, STEP_ORDER, NOT_FILLED, FORMAT}
+DISARMING = {EMPTY_QUEUE, REFILL_EARLY, STEP_ORDER, NOT_FILLED}
+STEP_ROW_CAUSES = {STEP_ORDER, NOT_FILLED, B_NOT_LOADED}
 
 # register addresses
 ID = 0x000
@@ -42,13 +42,21 @@ LOG_COLS = 0x020
 LOG_POP = 0x024
 IRQ_EN = 0x028
 CORE_REGISTERS = {CTRL, STATUS, ERROR, JOB, STEPS, MISMATCHES, LOG_ROW, LOG_COLS, LOG_POP}
+READ_ONLY = {ID, STATUS, STEPS, MISMATCHES, LOG_ROW, LOG_COLS}
 ID_VALUE = 0x52435500
 
 # pipeline depths in cycles after the port cycle
 RESET_RELEASE = 3
-FILL_VISIBLE = 2
+FULL_VISIBLE = 2
+LO_VISIBLE = 3
 STEP_STAGES = 6
 RESULT_COMPARE = 5
+
+# a disarming error found in cycle c stops the replay from c+1, clears the armed state from c+2
+# and holds the tiles' compare stores clear from c+3
+ERROR_STOP = 1
+ERROR_UNARM = 2
+ERROR_TILES_CLEAR = 3
 
 
 # residue arithmetic
@@ -233,6 +241,7 @@ class Checker:
 
     def reset_core(self):
         self.armed = False
+        self.replaying = False
         self.queue = []
         self.queue_base = 0
         self.error_bits = 0
@@ -242,8 +251,11 @@ class Checker:
         self.collector = []
         self.mis_next = None
         self.produced = {}
-        self.disarm_at = None
+        self.stop_at = None
+        self.unarm_at = None
+        self.tiles_clear_at = None
         self.clear_replay()
+        self.clear_tiles()
 
     def clear_replay(self):
         self.buffers = {name: Buffer() for name in ("A0", "A1", "B0", "B1")}
@@ -259,25 +271,41 @@ class Checker:
         self.preload_columns = 0
         self.preload_done = {}
         self.accumulators = [[0] * COLUMNS for _ in range(ROWS)]
-        self.tokens = []
         self.result_count = 0
+
+    def clear_tiles(self):
+        self.tokens = []
         self.result_pending = {}
         self.slots = {}
+        self.tiles_clear = True
 
     def arm(self):
         if self.armed:
             return
         self.clear_replay()
+        self.clear_tiles()
+        self.tiles_clear = False
         self.queue = []
         self.queue_base = 0
         self.steps = 0
         self.mismatches = 0
         self.armed = True
+        self.replaying = True
+        self.stop_at = self.unarm_at = self.tiles_clear_at = None
 
     def disarm(self):
-        self.armed = False
+        """CTRL written 0: the replay stops at once and the compare stores clear a cycle later."""
+        if not self.armed:
+            return
         if self.tokens or self.result_pending:
             self.ambiguous.append(("disarm with work in flight", self.cycle_now))
+        self.armed = False
+        self.stop_replay()
+        self.tiles_clear_at = self.cycle_now + 1
+        self.stop_at = self.unarm_at = None
+
+    def stop_replay(self):
+        self.replaying = False
         self.clear_replay()
 
     # register access
@@ -322,10 +350,14 @@ class Checker:
         if address == IRQ_EN:
             self.irq_enable = data & 1
             return 0
-        if address not in CORE_REGISTERS or address in (ID, STATUS, STEPS, MISMATCHES, LOG_ROW, LOG_COLS):
+        if address == ID:
+            return 0
+        if address not in CORE_REGISTERS:
             return 1
         if self.in_reset:
             return 1
+        if address in READ_ONLY:
+            return 0
         if address == CTRL:
             if data & 1:
                 self.arm()
@@ -336,10 +368,11 @@ class Checker:
             self.error_bits &= ~data
             return 0
         if address == JOB:
-            if len(self.queue) >= QUEUE_DEPTH:
+            panels = (data >> 8) & 0xFF
+            blocks = (data >> 16) & 0xFFFF
+            if len(self.queue) >= QUEUE_DEPTH or panels == 0 or blocks == 0:
                 return 1
-            self.queue.append({"format": data & 1, "panels": (data >> 8) & 0xFF,
-                               "blocks": (data >> 16) & 0xFFFF, "taken": set()})
+            self.queue.append({"format": data & 1, "panels": panels, "blocks": blocks, "taken": set()})
             return 0
         if address == LOG_POP:
             if self.log:
@@ -360,8 +393,10 @@ class Checker:
 
     def raise_error(self, cycle, cause, row=0):
         self.produce(cycle, ("error", cause, row))
-        if cause in DISARMING and self.disarm_at is None:
-            self.disarm_at = cycle + 2
+        if cause in DISARMING and self.stop_at is None:
+            self.stop_at = cycle + ERROR_STOP
+            self.unarm_at = cycle + ERROR_UNARM
+            self.tiles_clear_at = cycle + ERROR_TILES_CLEAR
 
     def hold_q(self, cycle):
         return self.hold_history.get(cycle, 0)
@@ -387,13 +422,17 @@ class Checker:
     def tap_beat(self, cycle, tap_name, data):
         tap = self.taps[tap_name]
         if tap.beat == 0:
-            if tap.panels_left == 0 and not self.take_job(tap_name):
-                self.raise_error(cycle, EMPTY_QUEUE)
-                return
+            # both causes are raised when both hold, and the beat is then ignored
             buffer = self.buffers[tap_name + str(tap.select)]
+            no_job = tap.panels_left == 0 and tap.pointer - self.queue_base >= len(self.queue)
+            if no_job:
+                self.raise_error(cycle, EMPTY_QUEUE)
             if buffer.state != "FREE":
                 self.raise_error(cycle, REFILL_EARLY)
+            if no_job or buffer.state != "FREE":
                 return
+            if tap.panels_left == 0:
+                self.take_job(tap_name)
             panels = max(tap.job["panels"], 1)
             buffer.state = "FILLING"
             buffer.tag = (tap.job["format"], tap.panel_in_job % panels == 0,
@@ -411,13 +450,13 @@ class Checker:
             word, column = divmod(tap.beat, 32)
             for k in range(8):
                 buffer.data[(8 * word + k, column)] = residues[k]
+        # cycle is the port cycle + 1; the write lands at the end of port cycle + 2, and a step
+        # also counts the write of beat 511 that is still in flight
         if tap_name == "B" and tap.beat == 255:
-            buffer.lo_from = cycle + 1
+            buffer.lo_from = cycle + LO_VISIBLE - 1
         if tap.beat == PANEL_BEATS - 1:
             buffer.state = "FULL"
-            buffer.full_from = cycle + 1
-            if buffer.lo_from is None:
-                buffer.lo_from = cycle + 1
+            buffer.full_from = cycle + FULL_VISIBLE - 1
             tap.select ^= 1
             tap.beat = 0
             tap.panels_left -= 1
@@ -436,9 +475,6 @@ class Checker:
             self.raise_error(cycle, NOT_FILLED, row_in)
             return
         fmt, first_panel, last_panel = a_buffer.tag
-        if b_buffer.tag[0] != fmt:
-            self.raise_error(cycle, FORMAT)
-            return
         last_group = self.groups_per_panel - 1
         expect_first = self.group == 0 and self.row == 0 and first_panel
         expect_last = self.group == last_group and self.row == ROWS - 1 and last_panel
@@ -449,7 +485,9 @@ class Checker:
             self.void = False
         done = self.preload_done.get((self.panel, self.group))
         if done is None or done >= cycle:
-            self.raise_error(cycle, B_NOT_LOADED, self.row)
+            # raised once a block, by the group that makes it void
+            if not self.void:
+                self.raise_error(cycle, B_NOT_LOADED, self.row)
             self.void = True
             # drop the late group so that the next group's preload starts now and is in time
             if self.preload_target == (self.panel, self.group):
@@ -597,19 +635,26 @@ class Checker:
         if output is not None:
             self.port_events.append((cycle, output))
 
-        if self.disarm_at == cycle:
-            self.disarm_at = None
-            self.disarm()
+        # disarming after an error, in three steps
+        if self.stop_at == cycle:
+            self.stop_replay()
+        if self.unarm_at == cycle:
+            self.armed = False
+        if self.tiles_clear_at == cycle:
+            self.tiles_clear = True
+        if self.tiles_clear:
+            self.clear_tiles()
 
         held = self.hold_q(cycle)
         previous = self.port_q
 
         # fill side and result port, one cycle behind their ports
-        if previous is not None and self.armed:
+        if previous is not None and self.replaying:
             if previous["a_valid"]:
                 self.tap_beat(cycle, "A", previous["a_data"])
             if previous["b_valid"]:
                 self.tap_beat(cycle, "B", previous["b_data"])
+        if previous is not None and self.armed:
             if previous["res_valid"]:
                 beat = self.result_count
                 self.result_count = (beat + 1) % RESULT_BEATS
@@ -629,12 +674,12 @@ class Checker:
                 arriving = self.tokens.pop(0)
 
         # step side
-        if previous is not None and self.armed:
+        if previous is not None and self.replaying:
             if previous["step_valid"] and previous["hold"]:
                 self.raise_error(cycle, STEP_IN_HOLD)
             elif previous["step_valid"] and not held:
                 self.step(cycle, previous)
-        if self.armed and not held:
+        if self.replaying and not held:
             self.preload(cycle)
         results = self.result_pending.pop(cycle, None)
         if arriving is not None or results is not None:
@@ -649,16 +694,21 @@ class Checker:
                 self.log.append(self.mis_next)
             else:
                 self.error_bits |= 1 << LOG_OVERFLOW
-        # tile events first, completion side ahead of result side, then causes in bit order
-        items = sorted(self.produced.pop(cycle - 1, []), key=lambda item: (item[0] == "error", item[1] if item[0] == "error" else 0))
-        for item in items:
-            if item[0] == "error":
-                self.error_bits |= 1 << item[1]
-                event = Event(item[2], error=True)
-            else:
-                event = item[1]
-                if event.overrun:
-                    self.error_bits |= 1 << OVERRUN
+        # tile events first, completion side ahead of result side, then one event for all causes
+        items = self.produced.pop(cycle - 1, [])
+        events = [item[1] for item in items if item[0] == "event"]
+        causes = [item for item in items if item[0] == "error"]
+        for event in events:
+            if event.overrun:
+                self.error_bits |= 1 << OVERRUN
+        if causes:
+            row = 0
+            for _, cause, cause_row in causes:
+                self.error_bits |= 1 << cause
+                if cause in STEP_ROW_CAUSES:
+                    row = cause_row
+            events.append(Event(row, error=True))
+        for event in events:
             if len(self.collector) < COLLECTOR_DEPTH:
                 self.collector.append(event)
             else:

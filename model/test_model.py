@@ -99,3 +99,104 @@ def test_cycle_model_clean_block(terms):
     assert case.events == []
     assert case.checker.steps == 2 * 128 // terms * 32
     assert not case.checker.slots
+
+
+# cycle rules
+
+def armed_case(name, jobs):
+    import gen_cases
+    case = gen_cases.Case(name)
+    return case, case.arm_and_jobs(0, jobs)
+
+
+def error_events(case):
+    return [(cycle, row) for cycle, row, columns, error, ref, held in case.events if error and ref < 0]
+
+
+@pytest.mark.parametrize("delay, refused", [(-1, True), (0, False)])
+def test_first_step_one_cycle_after_last_beat(delay, refused):
+    import gen_cases
+    case, start = armed_case("visible", [(m.INT8, 1, 1)])
+    block = gen_cases.Block(random.Random(14), m.INT8, 1)
+    gen_cases.fill(case, start, "a", block, 0)
+    after = gen_cases.fill(case, start, "b", block, 0)
+    gen_cases.step_at(case, after + delay, 0, first=1)
+    case.end = after + 20
+    case.build()
+    assert error_events(case) == ([(after + delay + 4, 0)] if refused else [])
+
+
+@pytest.mark.parametrize("unheld, loaded", [(32, True), (31, False)])
+def test_b_lead_after_idle(unheld, loaded):
+    import gen_cases
+    case, start = armed_case("lead", [(m.INT8, 1, 2)])
+    engine = gen_cases.Engine(case, random.Random(15))
+    engine.gemm(m.INT8, 1, 2)
+    # the hold starts after B beat 255, so that the first cycles of the preload window are unheld
+    engine.idle_hold = {0: (start + 255 + 3, 2)}
+    engine.lead_exact = {0: unheld}
+    for block in range(2):
+        engine.inject(block, 0, 0, 0, 1)
+    gen_cases.finish(case, engine.run(start))
+    case.build()
+    first_step = engine.log["steps"][0]
+    errors = error_events(case)
+    mismatches = [cycle for cycle, row, columns, error, ref, held in case.events if not error]
+    if loaded:
+        assert errors == [] and len(mismatches) == 2
+    else:
+        assert errors == [(first_step + 4, 0)] and len(mismatches) == 1
+        assert case.checker.steps == 32 * 16
+
+
+def test_causes_of_one_cycle_share_an_event():
+    import gen_cases
+    case, start = armed_case("shared", [])
+    gen_cases.step_at(case, start + 2, 7)
+    case.port(start + 2).update(b_valid=1, b_data=1)
+    case.end = start + 20
+    case.build()
+    assert error_events(case) == [(start + 6, 7)]
+    assert case.checker.error_bits == (1 << m.EMPTY_QUEUE) | (1 << m.NOT_FILLED)
+
+
+def test_job_with_no_panels_or_blocks_is_refused():
+    checker = m.Checker()
+    assert checker.register_write(m.JOB, 0x00010000) == 1
+    assert checker.register_write(m.JOB, 0x00000101) == 1
+    assert checker.queue_used() == 0
+    assert checker.register_write(m.JOB, 0x00010101) == 0
+    assert checker.queue_used() == 1
+
+
+def test_read_only_writes_are_ignored():
+    checker = m.Checker()
+    for address in (m.ID, m.STATUS, m.STEPS, m.MISMATCHES, m.LOG_ROW, m.LOG_COLS):
+        assert checker.register_write(address, 0xFFFFFFFF) == 0
+    assert checker.register_read(m.STATUS) == (0, 0)
+    assert checker.register_read(m.JOB) == (0, 0)
+    assert checker.register_read(m.ERROR) == (0, 0)
+    assert checker.register_read(0x02C) == (0, 1)
+
+
+def test_b_not_loaded_once_a_block():
+    import gen_cases
+    case, start = armed_case("once", [(m.INT8, 2, 1), (m.INT8, 1, 1)])
+    engine = gen_cases.Engine(case, random.Random(16))
+    engine.gemm(m.INT8, 2, 1)
+    engine.gemm(m.INT8, 1, 1)
+
+    def b_gate(engine, cycle, panel, beat):
+        return panel != 1 or beat < 250 or 0 in engine.last_step
+
+    engine.b_gate = b_gate
+    engine.idle_hold = {0: (start + 255 + 3, 2), 1: (None, 2)}
+    engine.lead_exact = {0: 31, 1: 31}
+    for block in range(2):
+        engine.inject(block, 0, 0, 0, 1)
+    gen_cases.finish(case, engine.run(start))
+    case.build()
+    mismatches = [cycle for cycle, row, columns, error, ref, held in case.events if not error]
+    assert error_events(case) == [(engine.log["steps"][0] + 4, 0)]
+    assert len(mismatches) == 1
+    assert case.checker.steps == 32 * 16

@@ -27,11 +27,6 @@ module rcu_apb_regs
 );
 
   localparam logic [3:0] ID = 4'd0;
-  localparam logic [3:0] STATUS = 4'd2;
-  localparam logic [3:0] STEPS = 4'd5;
-  localparam logic [3:0] MISMATCHES = 4'd6;
-  localparam logic [3:0] LOG_ROW = 4'd7;
-  localparam logic [3:0] LOG_COLS = 4'd8;
   localparam logic [3:0] IRQ_EN = 4'd10;
   localparam logic [31:0] ID_VALUE = 32'h5243_5500 | 32'(TERMS);
 
@@ -57,14 +52,12 @@ module rcu_apb_regs
   // decode
   logic [3:0] index;
   logic       access;
-  logic       read_only;
   logic       rejected;
   logic       core_register;
 
   assign index = apb_paddr[5:2];
   assign access = apb_psel && apb_penable && !apb_pready;
-  assign read_only = (index == ID) || (index == STATUS) || (index == STEPS) || (index == MISMATCHES) || (index == LOG_ROW) || (index == LOG_COLS);
-  assign rejected = (apb_paddr[11:6] != '0) || (index > IRQ_EN) || (apb_pwrite && read_only);
+  assign rejected = (apb_paddr[11:6] != '0) || (index > IRQ_EN);
   assign core_register = (index != ID) && (index != IRQ_EN);
 
   // transfer control

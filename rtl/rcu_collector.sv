@@ -34,8 +34,7 @@ module rcu_collector
 );
 
   localparam int DEPTH = 8;
-  localparam int ERROR_EVENTS = 8;
-  localparam int CANDIDATES = 2 + ERROR_EVENTS;
+  localparam int CANDIDATES = 3;
 
   typedef struct packed {
     logic [4:0]         row;
@@ -43,33 +42,19 @@ module rcu_collector
     logic               error;
   } event_t;
 
-  // completion side, all tiles on one row
-  logic [TILES-1:0]   completion_tile;
-  logic [4:0]         completion_row;
-  logic [COLUMNS-1:0] completion_mismatch;
-  logic [COLUMNS-1:0] completion_overrun;
+  // rows of the tiles that report, all on one row for each side
+  // A tile raises its valid only with a mask bit set, and its masks are clear without it.
+  logic [4:0] completion_row;
+  logic [4:0] result_row;
 
-  // result side, one tile pair
-  logic [TILES-1:0]   result_tile;
-  logic [4:0]         result_row;
-  logic [COLUMNS-1:0] result_mismatch;
-  logic [COLUMNS-1:0] result_overrun;
-
-  // a tile that signals an event with both masks clear has nothing to report
   always_comb begin
     completion_row = '0;
     result_row = '0;
     for (int t = 0; t < TILES; t++) begin
-      completion_tile[t] = cev_valid[t] && ((cev_mismatch[t*LANES +: LANES] | cev_overrun[t*LANES +: LANES]) != '0);
-      result_tile[t] = rev_valid[t] && ((rev_mismatch[t*LANES +: LANES] | rev_overrun[t*LANES +: LANES]) != '0);
-      completion_mismatch[t*LANES +: LANES] = cev_mismatch[t*LANES +: LANES] & {LANES{cev_valid[t]}};
-      completion_overrun[t*LANES +: LANES] = cev_overrun[t*LANES +: LANES] & {LANES{cev_valid[t]}};
-      result_mismatch[t*LANES +: LANES] = rev_mismatch[t*LANES +: LANES] & {LANES{rev_valid[t]}};
-      result_overrun[t*LANES +: LANES] = rev_overrun[t*LANES +: LANES] & {LANES{rev_valid[t]}};
-      if (completion_tile[t]) begin
+      if (cev_valid[t]) begin
         completion_row = completion_row | cev_row[t*5 +: 5];
       end
-      if (result_tile[t]) begin
+      if (rev_valid[t]) begin
         result_row = result_row | rev_row[t*5 +: 5];
       end
     end
@@ -82,34 +67,38 @@ module rcu_collector
   event_t completion_event;
   event_t result_event;
 
-  assign completion_present = completion_tile != '0;
-  assign result_present = result_tile != '0;
+  assign completion_present = cev_valid != '0;
+  assign result_present = rev_valid != '0;
   assign merge = completion_present && result_present && (completion_row == result_row);
 
   always_comb begin
     completion_event.row = completion_row;
-    completion_event.cols = completion_mismatch | completion_overrun;
-    completion_event.error = completion_overrun != '0;
+    completion_event.cols = cev_mismatch | cev_overrun;
+    completion_event.error = cev_overrun != '0;
     if (merge) begin
-      completion_event.cols = completion_event.cols | result_mismatch | result_overrun;
-      completion_event.error = completion_event.error || (result_overrun != '0);
+      completion_event.cols = completion_event.cols | rev_mismatch | rev_overrun;
+      completion_event.error = completion_event.error || (rev_overrun != '0);
     end
   end
 
   assign result_event.row = result_row;
-  assign result_event.cols = result_mismatch | result_overrun;
-  assign result_event.error = result_overrun != '0;
+  assign result_event.cols = rev_mismatch | rev_overrun;
+  assign result_event.error = rev_overrun != '0;
 
-  // one event for each error cause, overrun aside, parity from the top and the tiles as one
-  logic [ERROR_EVENTS-1:0] error_present;
+  // the causes of one cycle share one event, with the step's row if a step cause is among them
+  logic   error_present;
+  logic   step_cause;
+  event_t error_event;
 
-  assign error_present = {error_cause[8] || (parity_error != '0), error_cause[6:0]};
+  assign error_present = (error_cause != '0) || (parity_error != '0);
+  assign step_cause = error_cause[2] || error_cause[3] || error_cause[6];
+  assign error_event.row = step_cause ? error_row : 5'd0;
+  assign error_event.cols = '0;
+  assign error_event.error = 1'b1;
 
   // collector register
   logic [CANDIDATES-1:0] staged_valid;
-  event_t                staged_completion;
-  event_t                staged_result;
-  logic [4:0]            staged_error_row;
+  event_t                candidate [CANDIDATES];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -119,29 +108,11 @@ module rcu_collector
     end
   end
 
+  // candidates in queue order: completion side, result side, error
   always_ff @(posedge clk) begin
-    staged_completion <= completion_event;
-    staged_result <= result_event;
-    staged_error_row <= error_row;
-  end
-
-  // candidates in queue order: completion side, result side, causes by bit
-  event_t plain_error;
-  event_t row_error;
-  event_t candidate [CANDIDATES];
-
-  assign plain_error = {5'd0, {COLUMNS{1'b0}}, 1'b1};
-  assign row_error = {staged_error_row, {COLUMNS{1'b0}}, 1'b1};
-
-  always_comb begin
-    candidate[0] = staged_completion;
-    candidate[1] = staged_result;
-    for (int k = 2; k < CANDIDATES; k++) begin
-      candidate[k] = plain_error;
-    end
-    candidate[4] = row_error;
-    candidate[5] = row_error;
-    candidate[8] = row_error;
+    candidate[0] <= completion_event;
+    candidate[1] <= result_event;
+    candidate[2] <= error_event;
   end
 
   // queue behind the collector register
@@ -270,7 +241,7 @@ module rcu_collector
       parity_seen <= 1'b0;
       queue_dropped <= 1'b0;
     end else begin
-      overrun_seen <= (completion_overrun | result_overrun) != '0;
+      overrun_seen <= (cev_overrun | rev_overrun) != '0;
       parity_seen <= parity_error != '0;
       queue_dropped <= queue_overflow;
     end

@@ -197,11 +197,11 @@ module rcu_compare_store
       rev_overrun <= '0;
     end else begin
       cev_valid <= |{completion_mismatch, completion_overrun};
-      cev_row <= completion_valid ? completion_row : '0;
+      cev_row <= completion_row;
       cev_mismatch <= completion_mismatch;
       cev_overrun <= completion_overrun;
       rev_valid <= |{result_mismatch, result_overrun};
-      rev_row <= result_valid ? result_row : '0;
+      rev_row <= result_row;
       rev_mismatch <= result_mismatch;
       rev_overrun <= result_overrun;
     end

@@ -101,6 +101,8 @@ module rcu_core_regs
   logic write_error;
   logic write_job;
   logic write_pop;
+  logic job_empty;
+  logic job_rejected;
   logic arm_request;
   logic disarm_request;
   logic disarm_cause;
@@ -111,7 +113,11 @@ module rcu_core_regs
   assign write_pop = command_valid && command_write && (command_index == LOG_POP);
   assign arm_request = write_ctrl && command_wdata[0] && !armed;
   assign disarm_request = write_ctrl && !command_wdata[0];
-  assign disarm_cause = error_cause[4:0] != '0;
+  assign disarm_cause = error_cause[3:0] != '0;
+
+  // a job with no panels or no blocks is refused like one for a full queue
+  assign job_empty = (command_wdata[15:8] == 8'd0) || (command_wdata[31:16] == 16'd0);
+  assign job_rejected = job_full || job_empty;
 
   // arming
   always_ff @(posedge clk) begin
@@ -133,7 +139,7 @@ module rcu_core_regs
     if (core_rst) begin
       job_push <= 1'b0;
     end else begin
-      job_push <= write_job && !job_full;
+      job_push <= write_job && !job_rejected;
     end
   end
 
@@ -155,18 +161,20 @@ module rcu_core_regs
   end
 
   // sticky error causes, a new error wins over its clear
+  localparam logic [9:0] ERROR_RESERVED = 10'b00_0001_0000;
+
   logic [9:0] error_bits;
   logic [9:0] error_set;
+  logic [9:0] error_clear;
 
   assign error_set = {overflow_seen, error_cause[8] || parity_seen, error_cause[7] || overrun_seen, error_cause[6:0]};
+  assign error_clear = write_error ? command_wdata[9:0] : '0;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       error_bits <= '0;
-    end else if (write_error) begin
-      error_bits <= (error_bits & ~command_wdata[9:0]) | error_set;
     end else begin
-      error_bits <= error_bits | error_set;
+      error_bits <= ((error_bits & ~error_clear) | error_set) & ~ERROR_RESERVED;
     end
   end
 
@@ -213,7 +221,7 @@ module rcu_core_regs
       response_error <= 1'b0;
     end else if (command_valid) begin
       response_rdata <= command_write ? 32'd0 : read_value;
-      response_error <= write_job && job_full;
+      response_error <= write_job && job_rejected;
     end
   end
 

@@ -58,19 +58,21 @@ module rcu_job_queue
   assign b_panels = entry_panels[b_pointer[1:0]];
   assign b_blocks = entry_blocks[b_pointer[1:0]];
 
+  // The register file pushes only into a queue that is not full, and a tap
+  // takes only an entry that it sees, so neither is checked again here.
   always_ff @(posedge clk) begin
     if (core_rst || arm_pulse) begin
       write_pointer <= 3'd0;
       a_pointer <= 3'd0;
       b_pointer <= 3'd0;
     end else begin
-      if (push && !full) begin
+      if (push) begin
         write_pointer <= write_pointer + 3'd1;
       end
-      if (a_take && a_valid) begin
+      if (a_take) begin
         a_pointer <= a_pointer + 3'd1;
       end
-      if (b_take && b_valid) begin
+      if (b_take) begin
         b_pointer <= b_pointer + 3'd1;
       end
     end
@@ -78,7 +80,7 @@ module rcu_job_queue
 
   // entries
   always_ff @(posedge clk) begin
-    if (push && !full) begin
+    if (push) begin
       entry_format[write_pointer[1:0]] <= push_format;
       entry_panels[write_pointer[1:0]] <= push_panels;
       entry_blocks[write_pointer[1:0]] <= push_blocks;

@@ -9,11 +9,12 @@ module rcu_read_skid
 
   // address stage
   input  logic                 issue_valid,
+  input  logic [1:0]           issue_macro,
   input  logic [TAG_BITS-1:0]  issue_tag,
   output logic                 read_enable,
 
   // macro output
-  output logic [TAG_BITS-1:0]  read_tag,
+  output logic [1:0]           read_macro,
   input  logic [WORD_BITS-1:0] read_data,
 
   // word of the read stage, taken by the word register at every edge without hold
@@ -33,6 +34,7 @@ module rcu_read_skid
   logic address_in_skid;
   logic address_read;
 
+  logic [TAG_BITS-1:0]   read_tag;
   logic [ENTRY_BITS-1:0] stage_entry;
   logic [ENTRY_BITS-1:0] address_entry;
   logic [ENTRY_BITS-1:0] macro_entry;
@@ -46,6 +48,7 @@ module rcu_read_skid
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
+      read_macro <= issue_macro;
       read_tag <= issue_tag;
     end
   end

@@ -91,7 +91,7 @@ module rcu_replay
   logic                 a_write_half;
   logic [7:0]           a_write_address;
   logic [WORD_BITS-1:0] a_write_data;
-  logic                 a_write_full;
+  logic                 a_write_last;
   logic [1:0]           a_buffer_free;
   logic                 a_error_empty_queue;
   logic                 a_error_refill_early;
@@ -119,22 +119,19 @@ module rcu_replay
     .write_half         (a_write_half),
     .write_address      (a_write_address),
     .write_data         (a_write_data),
-    .write_lo_done      (),
-    .write_full         (a_write_full),
+    .write_last         (a_write_last),
     .error_empty_queue  (a_error_empty_queue),
     .error_refill_early (a_error_refill_early)
   );
 
   logic                 b_fill_start;
   logic                 b_fill_buffer;
-  logic                 b_fill_format;
   logic                 b_write_valid;
   logic                 b_write_buffer;
   logic                 b_write_half;
   logic [7:0]           b_write_address;
   logic [WORD_BITS-1:0] b_write_data;
-  logic                 b_write_lo_done;
-  logic                 b_write_full;
+  logic                 b_write_last;
   logic [1:0]           b_buffer_free;
   logic                 b_error_empty_queue;
   logic                 b_error_refill_early;
@@ -154,7 +151,7 @@ module rcu_replay
     .buffer_free        (b_buffer_free),
     .fill_start         (b_fill_start),
     .fill_buffer        (b_fill_buffer),
-    .fill_format        (b_fill_format),
+    .fill_format        (),
     .fill_first         (),
     .fill_last          (),
     .write_valid        (b_write_valid),
@@ -162,8 +159,7 @@ module rcu_replay
     .write_half         (b_write_half),
     .write_address      (b_write_address),
     .write_data         (b_write_data),
-    .write_lo_done      (b_write_lo_done),
-    .write_full         (b_write_full),
+    .write_last         (b_write_last),
     .error_empty_queue  (b_error_empty_queue),
     .error_refill_early (b_error_refill_early)
   );
@@ -206,15 +202,15 @@ module rcu_replay
     .a_fill_last          (a_fill_last),
     .a_write_valid        (a_write_valid),
     .a_write_buffer       (a_write_buffer),
-    .a_write_full         (a_write_full),
+    .a_write_half         (a_write_half),
+    .a_write_last         (a_write_last),
     .a_buffer_free        (a_buffer_free),
     .b_fill_start         (b_fill_start),
     .b_fill_buffer        (b_fill_buffer),
-    .b_fill_format        (b_fill_format),
     .b_write_valid        (b_write_valid),
     .b_write_buffer       (b_write_buffer),
-    .b_write_lo_done      (b_write_lo_done),
-    .b_write_full         (b_write_full),
+    .b_write_half         (b_write_half),
+    .b_write_last         (b_write_last),
     .b_buffer_free        (b_buffer_free),
     .a_read_valid         (a_issue_valid),
     .a_read_panel         (a_issue_panel),
@@ -241,12 +237,12 @@ module rcu_replay
     .step_checked         (step_checked)
   );
 
-  // read skids, with the macro, step controls and half select as the tag
-  localparam int A_TAG_BITS = 11;
-  localparam int B_TAG_BITS = 8;
+  // read skids, with the step controls and half select as the tag
+  localparam int A_TAG_BITS = 9;
+  localparam int B_TAG_BITS = 6;
 
   logic                  a_read_enable;
-  logic [A_TAG_BITS-1:0] a_read_tag;
+  logic [1:0]            a_read_macro;
   logic [WORD_BITS-1:0]  a_read_data;
   logic                  a_word_valid;
   logic [WORD_BITS-1:0]  a_word;
@@ -259,10 +255,10 @@ module rcu_replay
     .clear       (stop),
     .hold        (hold_q),
     .issue_valid (a_issue_valid),
-    .issue_tag   ({a_issue_panel, a_issue_half, a_issue_row, a_issue_clear, a_issue_complete, a_issue_void,
-                   a_issue_select}),
+    .issue_macro ({a_issue_panel, a_issue_half}),
+    .issue_tag   ({a_issue_row, a_issue_clear, a_issue_complete, a_issue_void, a_issue_select}),
     .read_enable (a_read_enable),
-    .read_tag    (a_read_tag),
+    .read_macro  (a_read_macro),
     .read_data   (a_read_data),
     .out_valid   (a_word_valid),
     .out_data    (a_word),
@@ -270,7 +266,7 @@ module rcu_replay
   );
 
   logic                  b_read_enable;
-  logic [B_TAG_BITS-1:0] b_read_tag;
+  logic [1:0]            b_read_macro;
   logic [WORD_BITS-1:0]  b_read_data;
   logic                  b_word_valid;
   logic [WORD_BITS-1:0]  b_word;
@@ -283,9 +279,10 @@ module rcu_replay
     .clear       (stop),
     .hold        (hold_q),
     .issue_valid (b_issue_valid),
-    .issue_tag   ({b_issue_panel, b_issue_half, b_issue_column, b_issue_select}),
+    .issue_macro ({b_issue_panel, b_issue_half}),
+    .issue_tag   ({b_issue_column, b_issue_select}),
     .read_enable (b_read_enable),
-    .read_tag    (b_read_tag),
+    .read_macro  (b_read_macro),
     .read_data   (b_read_data),
     .out_valid   (b_word_valid),
     .out_data    (b_word),
@@ -391,8 +388,8 @@ module rcu_replay
   );
 
   // macro output of the read in flight
-  assign a_read_data = a_macro_data[a_read_tag[A_TAG_BITS-1:A_TAG_BITS-2]];
-  assign b_read_data = b_macro_data[b_read_tag[B_TAG_BITS-1:B_TAG_BITS-2]];
+  assign a_read_data = a_macro_data[a_read_macro];
+  assign b_read_data = b_macro_data[b_read_macro];
 
   // word registers and tile drive
   rcu_broadcast u_broadcast (

@@ -24,17 +24,17 @@ module rcu_sequencer
   input  logic       a_fill_last,
   input  logic       a_write_valid,
   input  logic       a_write_buffer,
-  input  logic       a_write_full,
+  input  logic       a_write_half,
+  input  logic       a_write_last,
   output logic [1:0] a_buffer_free,
 
   // b fills
   input  logic       b_fill_start,
   input  logic       b_fill_buffer,
-  input  logic       b_fill_format,
   input  logic       b_write_valid,
   input  logic       b_write_buffer,
-  input  logic       b_write_lo_done,
-  input  logic       b_write_full,
+  input  logic       b_write_half,
+  input  logic       b_write_last,
   output logic [1:0] b_buffer_free,
 
   // a read address stage
@@ -137,13 +137,21 @@ module rcu_sequencer
   logic          a_tag_format [2];
   logic          a_tag_first [2];
   logic          a_tag_last [2];
-  logic          b_tag_format [2];
   logic          panel_done;
 
   // step position
   logic                  panel;
   logic [GROUP_BITS-1:0] group;
   logic [4:0]            row;
+
+  // the last beat of a half is the write to address 255
+  logic a_write_full;
+  logic b_write_lo_done;
+  logic b_write_full;
+
+  assign a_write_full = a_write_last && a_write_half;
+  assign b_write_lo_done = b_write_last && !b_write_half;
+  assign b_write_full = b_write_last && b_write_half;
 
   for (genvar i = 0; i < 2; i++) begin : g_buffer
     always_ff @(posedge clk) begin
@@ -178,9 +186,6 @@ module rcu_sequencer
         a_tag_first[i] <= a_fill_first;
         a_tag_last[i] <= a_fill_last;
       end
-      if (b_fill_start && b_fill_buffer == 1'(i)) begin
-        b_tag_format[i] <= b_fill_format;
-      end
     end
 
     assign a_buffer_free[i] = (a_state[i] == FREE);
@@ -190,6 +195,8 @@ module rcu_sequencer
   // step checks
   logic step;
   logic step_in_hold;
+  logic a_filled;
+  logic b_filled;
   logic filled;
   logic mxfp8;
   logic group_first;
@@ -197,14 +204,17 @@ module rcu_sequencer
   logic expect_first;
   logic expect_last;
   logic not_filled;
-  logic format_error;
   logic order_error;
   logic issue;
 
   assign step = port_valid && !hold_q && !stop;
   assign step_in_hold = port_valid && hold_q && !stop;
 
-  assign filled = (a_state[panel] == FULL) && (b_state[panel] == FULL);
+  // A panel also counts as full while its beat 511 is being written. That word
+  // (row 31 or word 15) is read only by later groups, long after the write.
+  assign a_filled = (a_state[panel] == FULL) || (a_write_valid && a_write_buffer == panel && a_write_full);
+  assign b_filled = (b_state[panel] == FULL) || (b_write_valid && b_write_buffer == panel && b_write_full);
+  assign filled = a_filled && b_filled;
   assign mxfp8 = a_tag_format[panel];
   assign group_first = (group == '0);
   assign group_last = (group == LAST_GROUP);
@@ -213,12 +223,11 @@ module rcu_sequencer
 
   // tags are read only from a filled panel
   assign not_filled = step && !filled;
-  assign format_error = step && filled && (b_tag_format[panel] != mxfp8);
   assign order_error = step && filled && (port_row != row || port_first != expect_first || port_last != expect_last);
-  assign issue = step && !not_filled && !format_error && !order_error;
+  assign issue = step && !not_filled && !order_error;
 
   assign disarm = a_error_empty_queue || a_error_refill_early || b_error_empty_queue || b_error_refill_early
-               || not_filled || format_error || order_error;
+               || not_filled || order_error;
 
   // accumulation control
   logic step_clear;
@@ -262,7 +271,7 @@ module rcu_sequencer
   logic                  preload_ready;
   logic [4:0]            preload_column;
   logic                  group_start;
-  logic                  b_not_loaded;
+  logic                  group_unloaded;
   logic                  target_panel;
   logic [GROUP_BITS-1:0] target_group;
   logic                  target_ready;
@@ -271,7 +280,7 @@ module rcu_sequencer
   logic                  preload_issue;
 
   assign group_start = issue && (row == 5'd0);
-  assign b_not_loaded = group_start && !preload_ready;
+  assign group_unloaded = group_start && !preload_ready;
 
   // The target is the group of the next row 0 step. A preload that is still
   // running at that step is dropped, so the following group is loaded in time.
@@ -311,11 +320,14 @@ module rcu_sequencer
     end
   end
 
-  // void from the first unloaded group to the end of the block
+  // void from the first unloaded group to the end of the block, which is
+  // also the only group of the block that raises the error
   logic void_block;
   logic step_void;
+  logic b_not_loaded;
 
-  assign step_void = void_block || b_not_loaded;
+  assign step_void = void_block || group_unloaded;
+  assign b_not_loaded = group_unloaded && !void_block;
 
   always_ff @(posedge frozen_clk) begin
     if (stop) begin
@@ -367,23 +379,46 @@ module rcu_sequencer
   end
 
   // error causes, one cycle each
+  // ERROR bit 4 is reserved and the overrun comes from the tiles
+  logic empty_queue_raised;
+  logic refill_early_raised;
+  logic order_raised;
+  logic not_filled_raised;
+  logic in_hold_raised;
+  logic not_loaded_raised;
+  logic parity_raised;
+
   always_ff @(posedge clk) begin
     if (stop) begin
-      error_cause <= 9'd0;
+      empty_queue_raised <= 1'b0;
+      refill_early_raised <= 1'b0;
+      order_raised <= 1'b0;
+      not_filled_raised <= 1'b0;
+      in_hold_raised <= 1'b0;
+      not_loaded_raised <= 1'b0;
+      parity_raised <= 1'b0;
       step_checked <= 1'b0;
     end else begin
-      error_cause[0] <= a_error_empty_queue || b_error_empty_queue;
-      error_cause[1] <= a_error_refill_early || b_error_refill_early;
-      error_cause[2] <= order_error;
-      error_cause[3] <= not_filled;
-      error_cause[4] <= format_error;
-      error_cause[5] <= step_in_hold;
-      error_cause[6] <= b_not_loaded;
-      error_cause[7] <= 1'b0;
-      error_cause[8] <= parity_error;
+      empty_queue_raised <= a_error_empty_queue || b_error_empty_queue;
+      refill_early_raised <= a_error_refill_early || b_error_refill_early;
+      order_raised <= order_error;
+      not_filled_raised <= not_filled;
+      in_hold_raised <= step_in_hold;
+      not_loaded_raised <= b_not_loaded;
+      parity_raised <= parity_error;
       step_checked <= issue && !step_void;
     end
   end
+
+  assign error_cause[0] = empty_queue_raised;
+  assign error_cause[1] = refill_early_raised;
+  assign error_cause[2] = order_raised;
+  assign error_cause[3] = not_filled_raised;
+  assign error_cause[4] = 1'b0;
+  assign error_cause[5] = in_hold_raised;
+  assign error_cause[6] = not_loaded_raised;
+  assign error_cause[7] = 1'b0;
+  assign error_cause[8] = parity_raised;
 
   always_ff @(posedge clk) begin
     error_row <= port_row;

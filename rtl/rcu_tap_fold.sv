@@ -31,8 +31,7 @@ module rcu_tap_fold
   output logic                 write_half,
   output logic [7:0]           write_address,
   output logic [WORD_BITS-1:0] write_data,
-  output logic                 write_lo_done,
-  output logic                 write_full,
+  output logic                 write_last,
 
   // errors
   output logic                 error_empty_queue,
@@ -183,8 +182,7 @@ module rcu_tap_fold
       write_half <= beat_half;
       write_address <= beat_address;
       write_data <= folded;
-      write_lo_done <= (beat_index == 9'd255);
-      write_full <= last_beat;
+      write_last <= (beat_index[7:0] == 8'd255);
     end
   end
 
