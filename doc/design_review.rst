@@ -5,8 +5,8 @@ GONDOMAR-RCU design review
 The plan was reviewed against the requirements by reviewers who had no part in it and who worked
 concrete cases through it. Each finding below was shown with a failing case, and the plan was
 corrected for each. Rows R1 to R10 come from the review of the plan and rows S1 to S6 from the
-second review of the corrected plan. Tests are named by their testbench run, and runs by the
-stage of the flow that covers them.
+second review of the corrected plan. Tests are named by their testbench run or, for the reference
+model, by their test function, and runs by the stage of the flow that covers them.
 
 .. list-table::
    :header-rows: 1
@@ -22,17 +22,19 @@ stage of the flow that covers them.
        so the first step's word is lost and the second is used twice, and all 32 outputs of the
        row mismatch. The B preload slips a column the same way.
      - high
-     - A two-entry skid buffer on each read path. Chip enable is low from the third held edge,
-       and the skid replays both words at release.
+     - A two-entry skid buffer on each read path. The frozen address is read once, chip enable
+       is low from the second held edge, and the skid replays both words at release.
      - holds, on RTL and the final netlist
    * - R2
      - After idle the first step follows the B fill at once, while loading 32 columns takes
        32 cycles. A slow B fill meets the group-0 preload on the single-port lo macro.
      - high
      - K is a multiple of 128, B words 0 to 7 are in lo. The group-0 preload starts once lo is
-       written and the preceding panel's last group has begun, and the engine gives a lead of
-       40 unheld cycles. A group not loaded raises ``B_NOT_LOADED`` and voids the block.
-     - b_lead
+       written and the preceding panel's last group has begun. The checker needs 32 unheld
+       cycles (a lead of 34 without holds) and the engine gives 40. A group not loaded raises
+       ``B_NOT_LOADED`` and voids the block.
+     - b_lead (half-rate fill, a fill stalled before a panel change, least lead and one less),
+       ``test_b_lead_after_idle``
    * - R3
      - ``rst_n`` rises as the DMA starts a panel. The synchronizer loses beats 0 and 1 and every
        later panel is shifted, and a reset in mid-fill leaves nothing to realign on.
@@ -87,42 +89,64 @@ stage of the flow that covers them.
      - Outlines are sized from the area after the swap.
      - floorplan check in CI
    * - S1
-     - The engine gives its 40-cycle B lead while holding. The hold freezes the preload, so the
-       group is not loaded although the lead was met.
+     - The DMA falls behind, so panel p runs its last group before the lo half of B panel p+1 is
+       written and no preload starts. The engine holds, the fill completes, and the engine drops
+       the hold and steps at once, 40 cycles after beat 255. The hold froze the sequencer all
+       along, so the first group is not loaded and the block goes unchecked. The same happens on
+       the first panel after arming when the engine waits with the hold high.
      - medium
-     - The lead counts only unheld cycles.
-     - b_lead (lead spent with the hold high)
+     - The lead counts only unheld cycles, in the rule for the engine and in the checker. The
+       checker needs 32 unheld cycles from three cycles after beat 255, and the engine gives 40.
+     - b_lead (lo half completed during a hold, first step at 32 and at 31 unheld cycles),
+       ``test_b_lead_after_idle``
    * - S2
-     - The B tap ends the last panel of an INT8 GEMM while the A tap lags 100 beats. With one
-       queue pointer the B tap's next panel takes the wrong entry or the A tap's remaining
-       panels take the MXFP8 one.
+     - GEMM 1 is INT8 and GEMM 2 MXFP8. The B tap finishes GEMM 1's last panel while the A tap
+       has 100 beats left, and with one current job the fill side moves to GEMM 2. The A tap's
+       last beats are folded as E4M3 (0x20 gives 64 instead of 32), so GEMM 1's last block
+       raises false mismatches and good results are squashed.
      - high
-     - Each tap has its own pointer and current job, and an entry is freed when both have taken
-       it.
-     - gemm_chain (A lagging B by 100 beats)
+     - Each tap has its own pointer, panel count and current job, and an entry is freed once both
+       taps have taken it.
+     - gemm_chain (INT8, MXFP8, INT8 back to back, A 100 beats behind B)
    * - S3
-     - A fill finds the queue empty and is only flagged. A late ``JOB`` write then lets the tap
-       start mid-panel, and every later panel is shifted.
-     - medium
-     - ``EMPTY_QUEUE`` disarms, and software arms again.
-     - protocol (empty queue, then a late job)
-   * - S4
-     - A block left unchecked after ``B_NOT_LOADED`` still sends its completions, which meet
-       their results as false mismatches or leave results that overrun the next block.
-     - medium
-     - Completions of a void block are marked void and consume their results without events.
-     - b_lead (block n not loaded, block n+1 clean)
-   * - S5
-     - The port budgets count from the checker's port-register insertion, while the engine's
-       registers at the other end have their own. A difference of 250 ps comes straight off the
-       380 ps input budgets.
-     - medium
-     - The engine's port-register insertion at each corner is the I/O clock latency, and the
-       top's tree is built towards it under the 600 ps cap.
-     - top timing at SS and FF with the engine's latency, port-register skew check
-   * - S6
-     - The result port carries no column, so a write-back order other than the one the checker
-       assumes flags every output.
+     - The DMA starts a GEMM on an empty queue. Beats 0 to 99 are flagged and ignored, the
+       late entry arrives, and beat 100 is written as word 0. Every later panel boundary is then
+       100 beats off, and correct results are reported as mismatches in this GEMM and the ones
+       after it.
      - high
-     - The beat order is fixed and counted mod 128 from arming.
-     - results, workload, mxfp8
+     - A beat 0 that finds no job raises ``EMPTY_QUEUE`` and disarms the checker. Taps, steps and
+       results are ignored until software arms it again with the engine idle.
+     - protocol (beat 0 on an empty queue, a late entry, later beats ignored)
+   * - S4
+     - A step of INT8 block n finds its B group not loaded and the block goes unchecked, but the
+       engine still writes its 1,024 results, which wait in the compare store. Block n+1's sums
+       meet them as false mismatches, and from then on every block is compared with its
+       predecessor's results.
+     - high
+     - Completions of a void block reach the compare store marked void. A void completion and its
+       result discard each other without an event, whichever arrives first.
+       ``B_NOT_LOADED`` is raised once per block.
+     - b_lead (block 2 void with wrong results, block 3 clean), ``test_b_not_loaded_once_a_block``
+   * - S5
+     - The engine's port-register insertion is 590 ps and this tree reaches its port registers at
+       350 ps. Both meet the cap and the skew limit, and the budgets pass against the block's own
+       latency. On the chip, result data launched at 590 + 380 = 970 ps is captured at
+       943 + 350 = 1,293 ps, which after uncertainty leaves 295 ps where 535 ps were assumed. The
+       mismatch outputs launch 240 ps before the engine's capture clock and can fail hold.
+     - high
+     - The port budgets are counted from the mean clock arrival at the block's port registers, and
+       the engine's port registers are matched to that arrival at each corner. The top's tree is
+       built towards it under the 600 ps cap.
+     - the top's constraints, and the flat insertion report from the corner pin in the first full
+       flow pass, which has not been run yet
+   * - S6
+     - A result beat has no row or column. Row order (beat 1 is row 0, columns 8 to 15) and
+       column-block order (beat 1 is row 1, columns 0 to 7) both meet every stated rule at full
+       MXFP8 rate. If the RTL and testbench share one and the engine uses the other, block
+       sign-off passes and nearly every output mismatches on the chip.
+     - high
+     - The interface specification fixes the order: beat b, counted mod 128 from arming, carries
+       row b / 4 and columns 8 (b mod 4) to 8 (b mod 4) + 7. This is assumed to be the engine's
+       order, and confirming it with the engine's owner is outside this project.
+     - results, workload, mxfp8 (on the fixed order only, so they cannot show a different order
+       in the engine)

@@ -12,7 +12,7 @@ Clocks and insertion
 ====================
 
 ``clk`` must reach the pin at the southwest corner, where the chip's spine delivers it for the
-engine. Inside the block it runs about 445 um to the farthest tile, with at most 600 ps of
+engine. Inside the block it runs about 440 um to the farthest tile, with at most 600 ps of
 insertion and 100 ps of skew from that pin to every flop. ``apb_pclk`` is asynchronous to
 ``clk``.
 
@@ -40,14 +40,16 @@ Engine obligations
        are beat 0 of a panel on each tap, the first step of a block and result beat 0.
    * - fills
      - Every fill is a whole panel of 512 beats in the stated beat order, with K padded to a
-       multiple of 128 by zero elements. Both buffers of a panel are full two cycles before its
-       first step.
+       multiple of 128 by zero elements. Beat 511 of both operands of a panel comes at least one
+       cycle before the panel's first step.
    * - refill
      - A panel buffer is refilled no earlier than the cycle after the last step of its panel.
+       A refill at one beat a cycle from that cycle keeps the steps at full rate.
    * - B lead
      - B beat 255 of a panel comes at least 40 unheld cycles before the panel's first step, or at
        least two cycles before the first step of the preceding panel's last group. Cycles in which
-       ``step_hold`` is high do not count.
+       ``step_hold`` is high do not count. The checker itself needs 32 unheld cycles after the lo
+       half is written (a lead of 34 without holds), and the rest is margin.
    * - steps
      - Steps follow the group and row order of the block with ``step_first`` and ``step_last``
        exact, and no step is presented together with ``step_hold``.
@@ -75,10 +77,15 @@ Resets
 ======
 
 ``rst_n`` and ``apb_presetn`` are active low and asynchronous at the pins, and the block
-synchronizes each in its own domain. ``rst_n`` must stay low for at least 40 ``clk`` cycles and
-``apb_presetn`` for at least 4 ``apb_pclk`` cycles. Either can be applied alone. After every
-core reset, software must arm the checker again with the engine idle, because a core reset leaves
-it disarmed. An APB reset alone leaves checking undisturbed.
+synchronizes each in its own domain, where it is released at the third edge of that domain's
+clock. ``rst_n`` must stay low for at least 40 ``clk`` cycles, and ``apb_presetn`` for at least
+4 ``apb_pclk`` cycles and at least 10 ``clk`` cycles. Either can be applied alone.
+
+After every core reset, software must arm the checker again with the engine idle, because a core
+reset leaves it disarmed. Core registers answer with ``pslverr`` until the APB side has seen the
+release, up to about three ``apb_pclk`` cycles after it, so software either waits that long or
+retries. An APB reset alone leaves checking undisturbed. It abandons the access in progress, and
+a write to a core register in that access may or may not have taken effect, but never twice.
 
 SRAM power
 ==========

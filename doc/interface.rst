@@ -168,7 +168,7 @@ at the southwest corner.
    * - ``apb_prdata``
      - out
      - 32
-     - Read data, valid with ``apb_pready``.
+     - Read data. See Registers.
    * - ``apb_pready``
      - out
      - 1
@@ -180,7 +180,7 @@ at the southwest corner.
    * - ``irq``
      - out
      - 1
-     - Interrupt, registered.
+     - Interrupt, registered. See Registers.
 
 .. list-table:: Scan
    :header-rows: 1
@@ -230,10 +230,10 @@ is taken. After arming the engine must begin each tap with beat 0 of a panel, th
 with the first step of a block and the result port with beat 0 of a block. Writing 1 while armed
 changes nothing.
 
-A ``JOB`` write pushes one entry (format, panels per block P, blocks N) and ends with
-``pslverr`` without pushing when the queue holds four entries. P must be 1 to 255 (K = 128 P)
-and N 1 to 65,535. The checker's behaviour with a zero P or N is not specified. Entries written
-while disarmed are accepted, but the next arming empties the queue.
+A ``JOB`` write pushes one entry (format, panels per block P, blocks N), with P from 1 to 255
+(K = 128 P) and N from 1 to 65,535. The write ends with ``pslverr`` and pushes nothing when the
+queue holds four entries or when P or N is 0. Entries written while disarmed are accepted, but
+the next arming empties the queue.
 
 Each tap has its own pointer and its own current job. At beat 0 of a panel a tap continues its
 current job while any of its N x P panels are left, and otherwise takes the entry at its pointer
@@ -244,13 +244,19 @@ Disarming
 ---------
 
 Writing 0 to ``CTRL.ARM`` or raising a disarming error (see Errors) disarms the checker. Let Y be
-the ``clk`` cycle at whose end the checker is disarmed. For an error raised by a transfer in cycle
-X, Y = X+2. Transfers up to cycle Y-1 are still examined, so they can raise errors and count in
-``STEPS``. Transfers from cycle Y on are ignored. Completion and result events that the tiles
-report by cycle Y+2 are delivered, which with an empty queue are those due on the mismatch port
-by cycle Y+4. Later ones are dropped, and events already in the collector queue always leave.
-Disarming frees the panel buffers, clears the fill and step state, the pipeline valids and the
-compare stores, and keeps the counters, the log and ``ERROR``.
+the ``clk`` cycle at whose end the armed state clears.
+
+* After a ``CTRL`` write of 0, Y is the cycle in which the core executes the write. Steps and tap
+  beats up to cycle Y-1 are still examined, so they can raise errors and count in ``STEPS``, and
+  those from cycle Y on are ignored.
+* After a disarming error of a transfer in cycle X, Y = X+2, but the replay already stops in cycle
+  X+2. Steps and tap beats from cycle X+1 on are therefore ignored and raise no error.
+
+Completion and result events that the tiles report by cycle Y+2 are delivered, which with an
+empty queue are those due on the mismatch port by cycle Y+4. Compare-store arrivals from the end
+of cycle Y+2 on are dropped, and events already in the collector queue always leave. Disarming
+frees the panel buffers, clears the fill and step state, the pipeline valids and the compare
+stores, and keeps the collector queue, the counters, the log and ``ERROR``.
 
 Taps
 ====
@@ -284,11 +290,16 @@ pads K to a multiple of 128 with zero elements.
 Each tap fills its panel buffers 0 and 1 in turn, starting with 0 after arming. A beat in cycle c
 is folded and addressed at edge 2 and written at edge 3, the end of cycle c+2. Beat 0 is examined
 in cycle c+1. It needs a job (else ``EMPTY_QUEUE``) and a free buffer (else ``REFILL_EARLY``), and
-it writes the buffer's tag with the job's format and whether the panel is the first or last of
-its block. Each buffer state changes with the write of the beat that changes it. With L the cycle
-of beat 255 and F the cycle of beat 511, a B buffer counts as lo written from cycle L+3 and either
-buffer as full from cycle F+3. The fold of each element is given in the specification (Formats)
-and applies the format of the panel's job.
+both errors can be raised by one beat. Beat 0 of an A panel writes the buffer's tag, which holds
+the job's format and whether the panel is the first or last of its block. The B buffers carry no
+tag, because both taps take the same entries in the same order. The fold of each element is given
+in the specification (Formats) and applies the format of the tap's own current job.
+
+A buffer becomes full with the write of its beat 511 and a B buffer lo written with the write of
+its beat 255. With L the cycle of B beat 255, the B buffer counts as lo written from cycle L+3.
+With F the cycle of beat 511, a step in cycle F+1 or later finds the buffer full, because the
+sequencer counts the write of beat 511 that is under way in the cycle in which it examines the
+step.
 
 Step stream
 ===========
@@ -301,9 +312,13 @@ first step of the next block may follow the last step of a block at once. Each p
 128 / ``TERMS`` groups, and the step panel pointer toggles after every panel's last step.
 
 A step in cycle T is examined in cycle T+1, when the sequencer issues it. Its A and B buffers must
-be full, so the first step of a panel can come no earlier than F+2 for both operands. The B tag's
-format must equal the A tag's. The step that ends a panel frees both of its buffers at edge 2,
-the end of cycle T+1.
+be full, so with F the later of the two beat 511 cycles the first step of a panel may come in cycle
+F+1, and a step in cycle F raises ``NOT_FILLED``. A step that raises ``NOT_FILLED`` is not checked
+for its order. The step that ends a panel frees both of its buffers at edge 2, the end of cycle
+T+1, so the panel's refill may begin with beat 0 in cycle T+1. A buffer refilled at one beat a
+cycle from then has its beat 511 in cycle T+512 and may be stepped from cycle T+513, which at
+``TERMS`` = 8 is the cycle after the other panel's 512 steps. Refilled panels are therefore
+stepped at full rate without a gap.
 
 .. list-table:: Accumulation
    :header-rows: 1
@@ -413,7 +428,9 @@ A completion and a result that reach one slot at the same edge are compared dire
 discarded, if the completion is void) and the slot stays empty. If the slot was not empty, the
 rules above apply with the completion first. Two residues compare equal when they are equal
 mod 127, so 0000000 equals 1111111. A mismatch or an overrun is reported by the side that arrived
-last, and by the completion side when both arrived at one edge.
+last, and by the result side when both arrived at one edge. The mismatch port shows the same
+event either way, because the collector merges the completion-side and result-side events of one
+row.
 
 Events
 ------
@@ -470,9 +487,11 @@ Registers
 
 Registers are 32 bits wide at word addresses. ``apb_paddr[5:2]`` selects the register and
 ``apb_paddr[11:6]`` must be zero. ``ID`` and ``IRQ_EN`` live in the ``apb_pclk`` domain and end
-with one wait state. Every other register lives in the core and is reached through a four-phase
-request and acknowledge handshake, so ``apb_pready`` stays low for several ``apb_pclk`` cycles,
-about four at the functional clocks. The master must accept any number of wait states.
+with one wait state, and so does every access that ends with ``pslverr`` without reaching the
+core. Every other register lives in the core and is reached through a four-phase request and
+acknowledge handshake, so ``apb_pready`` stays low for about four ``apb_pclk`` cycles at the
+functional clocks. An access that follows a core access waits about three cycles more while the
+acknowledge drops. The master must accept any number of wait states.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +516,7 @@ about four at the functional clocks. The master must accept any number of wait s
    * - 0x00C
      - ``ERROR``
      - RW1C
-     - Sticky cause bits 9:0 (see Errors). Writing 1 clears a bit.
+     - Sticky cause bits 9:0 (see Errors). Writing 1 clears a bit. Bit 4 is reserved and reads 0.
    * - 0x010
      - ``JOB``
      - WO
@@ -527,21 +546,34 @@ about four at the functional clocks. The master must accept any number of wait s
      - RW
      - Bit 0 enables ``irq``.
 
-Every register resets to 0, ``IRQ_EN`` by the APB reset and the others by the core reset. Writes
-to read-only registers are ignored and reads of write-only registers return 0, both without
-``pslverr``. An access ends with ``pslverr`` at an unmapped address (0x02C and above), at a
-``JOB`` write to a full queue, and at an access to a core register while the core is in reset or
-when the core enters reset during the access.
+Every register except ``ID`` resets to 0, ``IRQ_EN`` by the APB reset and the others by the core
+reset. Writes to read-only registers are ignored and reads of write-only registers return 0, both
+without ``pslverr``. An access ends with ``pslverr`` in these cases:
 
-``irq`` is ``IRQ_EN`` and (the log is not empty or ``ERROR`` is not zero). It follows a change in
-the core within four ``apb_pclk`` cycles.
+* at an unmapped address (0x02C and above, or any of ``apb_paddr[11:6]`` set),
+* at a ``JOB`` write to a full queue or with P or N equal to 0,
+* at an access to a core register while the APB side sees the core reset (see Resets).
+
+``apb_prdata`` carries the register's value in the cycle in which ``apb_pready`` ends a read, and
+is 0 in the cycle in which ``apb_pready`` ends a write. A failed read returns 0. In other cycles it
+holds the last completed access's value and must not be used.
+
+``irq`` is high when ``IRQ_EN`` is set and the log is not empty or ``ERROR`` is not zero. The core
+registers this condition once, and the APB side takes it through a two-flop synchronizer and the
+``irq`` output register. A change of ``ERROR`` or of the log at a ``clk`` edge E reaches ``irq`` at
+the third ``apb_pclk`` edge after E plus one ``clk`` period, or at the fourth when the
+synchronizer's first flop resolves late. That is at most one ``clk`` cycle and four ``apb_pclk``
+cycles after E, 41 ns at the functional clocks. A write of ``IRQ_EN`` reaches ``irq`` at the edge
+that ends the cycle in which ``apb_pready`` ends the write. The APB reset clears ``irq`` with the
+other APB-side registers, and the core reset clears it by the same path as a change of ``ERROR``.
 
 Errors
 ======
 
 A cause found in a transfer of cycle X is examined in cycle X+1 and raised in cycle X+2. It sets
-its ``ERROR`` bit and sends one error event. Causes raised in the same cycle share one event, whose
-row is the step's row when a step cause is among them and 0 otherwise.
+its ``ERROR`` bit at the end of cycle X+2 and sends an error event (see Events). Causes raised in
+the same cycle share one event. Its row is the step's row when ``STEP_ORDER``, ``NOT_FILLED`` or
+``B_NOT_LOADED`` is among them and 0 otherwise, and its columns are 0.
 
 .. list-table::
    :header-rows: 1
@@ -574,10 +606,10 @@ row is the step's row when a step cause is among them and 0 otherwise.
      - yes
      - ``step_row``
    * - 4
-     - ``FORMAT``
-     - a step's B tag has another format than its A tag
-     - yes
-     - 0
+     - reserved
+     - never. Reads 0.
+     -
+     -
    * - 5
      - ``STEP_IN_HOLD``
      - ``step_valid`` and ``step_hold`` are both high. The step is ignored.
@@ -610,6 +642,11 @@ cycle of its event is not specified.
 Resets
 ======
 
+Each reset pin passes a two-flop synchronizer and one more register in its own clock domain. The
+synchronized reset rises at the third edge of the domain's clock after the pin falls and resets
+the registers at the next edge. It falls at the third edge after the pin rises, and the domain
+runs from the cycle that follows.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
@@ -619,13 +656,13 @@ Resets
      - ``apb_presetn`` (APB)
    * - takes effect
      - registers reset at the end of cycle c+3 when ``rst_n`` is first low in cycle c
-     - registers reset at the third ``apb_pclk`` edge after the pin falls
+     - registers reset at the fourth ``apb_pclk`` edge after the pin falls
    * - released
      - the core runs from cycle c+3 when ``rst_n`` is first high in cycle c
-     - the APB side runs from the third ``apb_pclk`` edge after the pin rises
+     - the APB side runs from the cycle after the third ``apb_pclk`` edge after the pin rises
    * - minimum low time
      - 40 ``clk`` cycles
-     - 4 ``apb_pclk`` cycles
+     - 4 ``apb_pclk`` cycles and at least 10 ``clk`` cycles
    * - clears
      - arming, job queue, panel states, fill and step state, pipeline valids, compare stores,
        collector queue, log, ``ERROR``, ``STEPS``, ``MISMATCHES``, the mismatch port
@@ -636,15 +673,21 @@ Resets
 
 Either reset can be applied alone, at any time. After a core reset the checker is disarmed, so a
 transfer in any cycle after the release, the first one included, is ignored until software arms
-it again. An access to a core register during a core reset ends with ``pslverr`` without waiting
-for the core, and so does one that the core reset meets. Whatever it wrote is cleared by the
-reset. An access to a core register that begins three or more ``apb_pclk`` cycles after the core
-release is served normally, and one that begins earlier may end with ``pslverr``.
+it again.
 
-An APB reset abandons the access in progress. A write to a core register that had already crossed
-takes effect and one that had not is lost, and which of the two happens is not specified. An
-access that begins after ``apb_presetn`` rises is served, with ``apb_pready`` held low until the
-APB side runs and the abandoned access has been closed with the core.
+The APB side sees the core reset through a synchronizer of its own, so it sees the release two or
+three ``apb_pclk`` edges after the core runs. An access to a core register ends with ``pslverr``
+after one wait state while the APB side sees the core reset, and an access that is waiting for
+the core when the APB side sees the reset begin ends with ``pslverr`` as well. Whatever such an
+access wrote is cleared by the reset. An access whose access phase begins three or more
+``apb_pclk`` cycles after the core release is served normally, and one that begins earlier may
+end with ``pslverr``.
+
+An APB reset abandons the access in progress, which ends without ``apb_pready``. A write to a core
+register in it may or may not have taken effect, and it never takes effect twice. The 10 ``clk``
+cycles of the minimum length let the core finish and close such an access before the APB side
+runs again. An access that begins after the release is served, with ``apb_pready`` held low until
+the core has dropped the acknowledge of the abandoned access.
 
 Requests that meet
 ==================
@@ -659,6 +702,10 @@ Requests that meet
      - The refill may begin (beat 0) in the cycle after the panel's last step. Beat 0 in the
        cycle of the last step or earlier raises ``REFILL_EARLY``. A legal refill writes the lo half
        first while the last reads were of the hi half.
+   * - beat 511 against the first step of its panel
+     - The step may come in the cycle after beat 511, as under Step stream. The write of beat 511
+       (row 31 of A, word 15 of B) lands at the end of the cycle in which the step is examined,
+       before the panel's first read, and no read of the first groups uses that word.
    * - B fill against the preload of that panel's first group
      - The preload starts only once the lo half is written and reads lo while the fill writes hi.
    * - write and read on one SRAM in one cycle
@@ -778,11 +825,12 @@ completion events leave at edge 8 and its result events at edge 6.
    * - ``cev_valid``, ``cev_row``, ``cev_mismatch``, ``cev_overrun``
      - out
      - 1, 5, 4, 4
-     - Completion-side event.
+     - Completion-side event. Valid only with a mask bit set, row 0 otherwise.
    * - ``rev_valid``, ``rev_row``, ``rev_mismatch``, ``rev_overrun``
      - out
      - 1, 5, 4, 4
-     - Result-side event.
+     - Result-side event, which also carries the compare of a completion and a result that
+       reach one slot at the same edge. Valid only with a mask bit set, row 0 otherwise.
    * - ``parity_error``
      - out
      - 1

@@ -99,7 +99,7 @@ Units
    * - top
      - tap folds (A and B)
      - Port registers, eight element folds with a parity bit per residue, fill counters, the
-       tap's own job pointer, panel tags, SRAM write requests.
+       tap's own job pointer, SRAM write requests, and on the A tap the panel tags.
    * - top
      - job queue
      - Four entries written over APB, read by two independent tap pointers.
@@ -142,7 +142,10 @@ Units
        overrun detection.
 
 Every state element that the hold freezes is clocked through an ICG wrapper (``rcu_icg``), so
-the registered hold reaches some 80 clock-gate enables per tile rather than every flop.
+the registered hold reaches clock-gate enables rather than every flop. A tile has 75 clock gates:
+three on the pipeline, one on each accumulator row, eight on the B registers and one on each
+compare-store row. The hold enters the enables of the first 43 of them, and the compare-store rows
+are gated only for power.
 
 Pipeline
 ========
@@ -230,20 +233,23 @@ parameter. A step of group g within its panel reads word ``(g x TERMS) / 8``. At
 step uses the half of the word that the group's low bit selects, and one B word serves two groups.
 
 The engine steps on one panel of each operand while its DMA fills the other, so fills and reads
-normally use different macros. Two cases share a panel, and both are arranged so that they still
-use different macros. The refill of a panel may start in the cycle after its last step, and it
-writes the lo half for 256 beats while the last reads were of the hi half. The B preload of a
-panel's first group runs during the last group of the preceding panel and starts only once the lo
-half is written, so it reads lo while the fill can only be writing hi. Where a violation brings a
+normally use different macros. Three cases share a panel, and all are arranged so that they still
+use different macros or cycles. The refill of a panel may start in the cycle after its last step,
+and it writes the lo half for 256 beats while the last reads were of the hi half. A panel may be
+stepped from the cycle after its last beat, because the write of beat 511 lands before the
+panel's first read and holds a word that the first groups do not read. Panels refilled at one
+beat a cycle are therefore stepped at full rate without a gap. The B preload of a panel's first
+group runs during the last group of the preceding panel and starts only once the lo half is
+written, so it reads lo while the fill can only be writing hi. Where a violation brings a
 write and a read to one macro in one cycle, the write wins and the violation's error is raised.
 
 Each read path (A and B) has a two-entry skid buffer because the macro samples its pins at every
-edge, so a frozen address would be read again into the next step's slot. On the first held edge
-the macro completes the read already addressed while the skid takes the word before it. On the
-second held edge the skid takes that read, and chip enable is low from the third held edge for the
-rest of the hold. At release the skid replays both words in order while the macro refills its two
-stages. No read is pending during a hold, so the macros are free for fills, and nothing relies on
-the macro holding its output while disabled, because the kit's model makes it unknown.
+enabled edge, so a frozen address would be read again into the next step's slot. On the first held
+edge the macro reads the frozen address once while the skid takes the word before it. Chip enable
+is low from the second held edge for the rest of the hold, and at that edge the skid takes the
+word of the frozen address. At release the skid replays both words in order and the address is not
+read again. No read is pending during a hold, so the macros are free for fills, and nothing relies
+on the macro holding its output while disabled, because the kit's model makes it unknown.
 
 Job queue and panel tags
 ========================
@@ -254,12 +260,13 @@ of a panel a tap continues its current job while panels are left, and otherwise 
 at its pointer. An entry is freed once both taps have taken it, so the B tap can begin the next
 GEMM while the A tap still fills the last panels of the previous one.
 
-Each of the four panel buffers carries a tag written at the first beat of its fill: the format,
-whether the panel is the first of its block and whether it is the last. Steps use the tags of the
-panels that they read, so a GEMM of another format can fill while the previous one still steps.
-The step side follows the A tag and checks that the B tag's format agrees. A panel buffer is free,
-filling, lo half written (B only) or full, and it is freed by the sequencer at the last step of
-its panel.
+Each A panel buffer carries a tag written at the first beat of its fill: the format, whether the
+panel is the first of its block and whether it is the last. Steps use the tag of the panel that
+they read, so a GEMM of another format can fill while the previous one still steps. The B buffers
+need no tag, because both taps take the same entries in the same order, so a step always finds A
+and B panels of one job. Each tap folds its beats in the format of its own current job. A panel
+buffer is free, filling, lo half written (B only) or full, and it is freed by the sequencer at the
+last step of its panel.
 
 Clocks and modes
 ================
@@ -291,17 +298,17 @@ APB ports half the ``apb_pclk`` period. Every path between the two clock domains
 two-flop synchronizer (``rcu_sync``) or carries data that the handshake holds stable, and these
 paths are bounded by one ``clk`` period with their hold checks removed.
 
-Clock gating uses the kit's ICG cell behind the ``rcu_icg`` wrapper. Its enable includes the
-inverted registered hold, and its SE pin is tied to ``scan_en`` so that every gated clock runs
-during shift.
+Clock gating uses the kit's ICG cell behind the ``rcu_icg`` wrapper. The enable of every gate on
+a frozen stage includes the inverted registered hold, and the SE pin is tied to ``scan_en`` so
+that every gated clock runs during shift.
 
 The clock enters at the southwest corner, where the chip's spine delivers it for the engine. A
 trunk of wide wires on the upper routing layers runs north along the west edge to the band and
 east to its centre, and an H-tree drives the eight tile clock pins and the band's own registers
 from there. The tree branches east and west to the centres of the tile pairs (x about 80 and
 240 um), then to the four tile columns, then north and south to the tile pins. Each path from the
-corner pin to a tile pin is about 120 um of trunk up the west edge, 160 um east to the centre and
-164 um of H-tree, some 445 um in all. The tiles are identical hardened blocks with the same own
+corner pin to a tile pin is about 123 um of trunk up the west edge, 160 um east to the centre and
+158 um of H-tree, some 440 um in all. The tiles are identical hardened blocks with the same own
 insertion, so balancing the tree at the tile pins balances their flops. The band's registers are
 balanced to the tile pin arrival plus the tile's own insertion, which the tile's timing model
 gives.
@@ -310,9 +317,10 @@ Insertion delay is at most 600 ps and skew at most 100 ps, flat, from the corner
 flop. The planned split is 200 ps for the tile's own tree and 400 ps from the corner pin to the
 tile pins. The port budgets count from the clock arrival at the port registers, and the engine's
 registers at the other end of these interfaces share the same spine. The insertion of the port
-registers is therefore matched to the engine. The engine's port-register insertion at each corner
-is taken as the clock latency of the I/O constraints, and the top's tree is built so that its
-port registers arrive at that value.
+registers is therefore matched to the engine. The I/O constraints count every engine-facing
+budget from the mean clock arrival at the block's own port registers, and the engine's port
+registers must arrive at the same value at each corner. The top's tree is built towards the
+engine's figure under the 600 ps cap once the engine gives it.
 
 Resets
 ======
@@ -320,18 +328,21 @@ Resets
 ``rst_n`` (core) and ``apb_presetn`` (APB) are active low and asynchronous at the pins. Each
 passes a two-flop synchronizer and one more register in its own domain and is then applied
 synchronously to every flop that needs it, because ASAP7 has no scan flop with an asynchronous
-reset. The core reset is released at the third ``clk`` edge after ``rst_n`` rises, and the top
-registers it once more, together with the disarmed state, for the tiles. A tile resets only its
-control state (slot states, event valids, the parity flag). Accumulators, B registers and
-pipeline data have no reset.
+reset. Each is released at the third edge of its own domain's clock after the pin rises. The top
+registers the core reset once more, together with the disarmed state, for the tiles. A tile
+resets only its control state (slot states, event valids, the parity flag, pipeline valids).
+Accumulators, B registers and pipeline data have no reset.
 
 ``rst_n`` must stay low for at least 40 ``clk`` cycles. The longest thing that it must clear is
 the APB handshake, whose side in ``apb_pclk`` must see the core reset through its own
 synchronizer to end an access with ``pslverr`` and drop its request. That needs three
 ``apb_pclk`` cycles (30 ns), and 40 cycles of 943 ps are 37.7 ns. The pipelines need two edges
 (the core and then the tiles). ``apb_presetn`` must stay low for at least 4 ``apb_pclk`` cycles,
-two to pass the synchronizer with a metastable first flop, one edge with the reset applied and one
-of margin. What each reset alone does is given in the interface specification.
+three for the synchronizer and its register and one edge with the reset applied. It must also
+stay low for at least 10 ``clk`` cycles, because the reset abandons an access that the core may
+already have taken, and the core needs about six cycles to finish it and drop its acknowledge
+before the APB side runs again. At the functional clocks the four ``apb_pclk`` cycles already
+cover it. What each reset alone does is given in the interface specification.
 
 Scan
 ====
@@ -349,15 +360,15 @@ Every reset is synchronous, so resets need no control during shift.
    * - Chains
      - Count
      - Ports
-     - Flops per chain, planned
+     - Flops per chain
    * - tile t, chain c (t = 0 to 7)
      - 6 each
      - ``scan_in[6t+c]``, ``scan_out[6t+c]``
-     - about 550 (3,300 / 6)
+     - 508 or 509 (3,051 / 6)
    * - top, ``clk`` domain
      - 5
      - 48 to 52
-     - at most 700 (3,500 flops in all)
+     - at most 700
    * - top, ``apb_pclk`` domain
      - 1
      - 53
@@ -370,11 +381,11 @@ flow stitches them.
 Size
 ====
 
-The number of residue terms per lane, ``TERMS``, sets the size. It is a package parameter, planned
-at 8. Only 4 and 8 are legal within the accepted range of 4 to 8, because a K group must divide
-both the 32-term scale block and the 8-term word. The engine's step depth matches it, and
-throughput is 32 products per term per cycle at either value. ``TERMS`` stays at 8 unless the
-first synthesis shows that the size calls for 4.
+The number of residue terms per lane, ``TERMS``, sets the size. It is a package parameter. Only 4
+and 8 are legal within the accepted range of 4 to 8, because a K group must divide both the
+32-term scale block and the 8-term word. The engine's step depth matches it, and throughput is
+32 products per term per cycle at either value. ``TERMS`` stays at 8, the legal value nearest to
+the planned tile size.
 
 .. list-table::
    :header-rows: 1
@@ -388,16 +399,25 @@ first synthesis shows that the size calls for 4.
      - 32 multipliers with their reductions, 896 accumulator bits, 1,152 compare-store bits,
        512 B bits
    * - ``rcu_top``
-     - 13,000 cells and eight SRAMs
-     - 385 result port flops and eight folds, two tap folds, sequencer and skids, collector,
-       log, APB
+     - about 20,000 cells and eight SRAMs
+     - 385 result port flops and eight two-stage result folds, two tap folds, sequencer and
+       skids, the 8-entry collector queue, the 16-entry log, APB
    * - all levels
-     - about 205,000 cells
+     - about 212,000 cells
      - eight tiles and the top
+
+The top was first planned at 13,000 cells. Synthesis gave about 19,700, because the eight result
+folds each reduce a 48-bit word in two registered stages, and the collector queue and the log
+hold 24 events of 38 bits with the logic that places up to three events a cycle. The plan now
+takes the synthesized size for the top.
+
+The counts below are from the first synthesis of each level with the flow settings of commit
+6bc38fd. The top was synthesized with the tiles and SRAMs as timing models, so its own logic is
+its instance count less the 8 tiles and 8 SRAMs.
 
 .. list-table:: Cell counts at first synthesis
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 16 14 20 50
 
    * - Level
      - Planned
@@ -405,16 +425,16 @@ first synthesis shows that the size calls for 4.
      - Note
    * - ``rcu_tile``
      - 24,000
-     -
-     -
+     - 21,613
+     - 3,051 flops, 75 clock gates, 2,853.7 um\ :sup:`2`, no SLVT cells
    * - ``rcu_top``
-     - 13,000
-     -
-     -
+     - 20,000
+     - about 19,700
+     - 3,238 flops, 19,719 instances including 8 tiles and 8 SRAMs
    * - all levels
-     - 205,000
-     -
-     -
+     - 212,000
+     - about 192,600
+     - 8 x 21,613 + 19,700
 
 Floorplan
 =========
@@ -425,7 +445,7 @@ holds the SRAMs, sequencer, broadcasts, folds and collector, so the replay sourc
 centre of its 32 consumers.
 
 The tile outline is sized from the cell area after the scan swap, so that the placed tile stands
-at 58%. The figures below rest on the planned counts and are corrected after synthesis.
+at 58%. The figures below rest on the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -434,33 +454,36 @@ at 58%. The figures below rest on the planned counts and are corrected after syn
    * - Quantity
      - Derivation
    * - tile cells before the swap
-     - 2,650 um\ :sup:`2` (planned)
+     - 2,853.7 um\ :sup:`2`
    * - scan swap
      - ``SDFHx1`` is 1.35 um wide against 1.08 um for ``DFFHQNx1``, so each flop grows by
-       0.27 um x 0.27 um = 0.073 um\ :sup:`2`, and 3,300 flops add 241 um\ :sup:`2`
+       0.27 um x 0.27 um = 0.073 um\ :sup:`2`, and 3,051 flops add 222.4 um\ :sup:`2`
    * - tile cells after the swap
-     - 2,891 um\ :sup:`2`
-   * - tile area at 58%
-     - 2,891 / 0.58 = 4,984 um\ :sup:`2`
+     - 3,076.1 um\ :sup:`2`
+   * - tile core at 58%
+     - 3,076.1 / 0.58 = 5,303.6 um\ :sup:`2`
+   * - tile core
+     - 70.20 x 75.60 um (1,300 sites x 280 rows), 5,307.1 um\ :sup:`2`, 58.0%
    * - tile outline
-     - 68.04 x 73.44 um (1,260 sites x 272 rows), 4,997 um\ :sup:`2`, 57.9%
+     - 72.36 x 77.76 um, with a margin of 1.08 um around the core
    * - die width
-     - 4 x 68.04 + 3 channels x 12.00 = 308.16 um, with 5.9 um at each side, 320 um
+     - 4 x 72.36 + 3 channels x 6.48 + 2 x 5.40 (east and west margins) = 319.68 um
    * - die height
-     - 320 / 1.3 = 246, so 245 um
+     - 319.68 / 1.3 = 245.9, so 2 x 77.76 + 79.38 (band) + 2 x 5.40 = 245.70 um
    * - band height
-     - 245 - 2 x 73.44 - 2 x 5.40 (north and south margins) = 87.3 um
+     - 79.38 um
    * - band contents
-     - eight SRAMs of 16.72 x 42.00 um (5,617 um\ :sup:`2`) and about 1,650 um\ :sup:`2` of
-       top cells after the swap (13,000 cells at the tile's 0.11 um\ :sup:`2` a cell)
+     - eight SRAMs of 16.72 x 42.00 um (5,617 um\ :sup:`2`) and about 2,840 um\ :sup:`2` of
+       top cells after the swap (19,700 cells at the tile's 0.132 um\ :sup:`2` a cell and
+       236 um\ :sup:`2` for the swap of 3,238 flops)
 
 The band's height follows from the outline ratio rather than from its contents, which fill about
-a quarter of it. The rest takes the repeaters of the A broadcast, the result residues and the
+a third of it. The rest takes the repeaters of the A broadcast, the result residues and the
 hold, and the hold buffers that the SRAM inputs need at every corner.
 
 The tiles of the north row (``u_tile0`` to ``u_tile3``, west to east) are mirrored (MX), and the
 south row (``u_tile4`` to ``u_tile7``) stands in R0, so every tile faces the band with its pin
-edge. The tiles' west edges lie at x = 5.94, 85.98, 166.02 and 246.06 um.
+edge. The tiles' west edges lie at x = 5.40, 84.24, 163.08 and 241.92 um.
 
 The eight SRAMs stand in the band in four back-to-back pairs, one pair per panel, with their pin
 edges facing the logic between the pairs. A pair is 33.44 x 42.00 um, its west macro in R0 with
@@ -487,7 +510,7 @@ Risks
 =====
 
 * The hold must freeze some twenty thousand flops in eight tiles within one cycle. It is
-  registered once at the centre of the band and reaches about 80 clock-gate enables per tile,
+  registered once at the centre of the band and reaches 43 clock-gate enables per tile,
   some 160 um from the band's centre to the farthest tile pin plus the tile's own buffer tree,
   which is budgeted in the tile's port constraints.
 * The mod-127 multiply and reduction are the deepest logic. They are split over two lane stages
@@ -495,11 +518,11 @@ Risks
   about 18 ps on each slow-corner path.
 * The A broadcast and the result residues reach every tile from the band's centre within one
   cycle. If they do not, the six spare cycles of the latency bound take repeater stages.
-* The clock travels some 445 um from the corner under the 600 ps cap, and the port registers must
+* The clock travels some 440 um from the corner under the 600 ps cap, and the port registers must
   match the engine's insertion at every corner.
 * The SRAM pairs are the densest load on the top's grid, so the IR share of the top depends on a
   bump pair over each of them.
-* The top's ``clk``-domain flops are planned near 3,000 against 3,500 for five chains of 700. If
-  synthesis gives more, a sixth chain and a new port numbering are needed.
+* The top synthesized to 3,238 flops in both domains, under the 3,500 that five ``clk`` chains of
+  700 can hold. Growth past that would need a sixth chain and a new port numbering.
 * The first B group after idle needs a lead from the engine. A lead below the rule voids the block
   rather than giving false mismatches.
