@@ -31,8 +31,17 @@ RULES = [
     "a JOB write with panels 0 or blocks 0 ends with pslverr and pushes nothing",
     "writes to read-only registers are ignored and reads of write-only registers return 0, both without pslverr",
     "core reset: rst_n low in cycle a resets the core at the end of a+3; after rst_n rises in b the core runs from b+3",
+    "irq is IRQ_EN and (log not empty or ERROR not 0); I windows start 64 cycles after a change and end 8 before the next",
+    "prdata is 0 at the end of every write",
 ]
 APB_SPACING = 100
+
+# irq windows keep clear of every change that the model shows at any APB lag: the pin follows a
+# change in the core within four apb_pclk cycles (43 clk cycles), and the model may place a change
+# a few cycles later than the core makes it
+IRQ_SETTLE = 64
+IRQ_GUARD = 8
+IRQ_SHORTEST = 8
 
 
 class Case:
@@ -86,8 +95,10 @@ class Case:
         self.syncs.append((cycle, len(self.apb)))
         self.last_free_apb = cycle
 
-    def arm_and_jobs(self, cycle, jobs):
+    def arm_and_jobs(self, cycle, jobs, irq=False):
         """Arm, queue the jobs and start the traffic at cycle + 1."""
+        if irq:
+            self.write(cycle, m.IRQ_EN, 1, synced=True)
         self.write(cycle, m.CTRL, 1, synced=True)
         for fmt, panels, blocks in jobs:
             self.write(cycle, m.JOB, job_word(fmt, panels, blocks), synced=True)
@@ -121,11 +132,13 @@ class Case:
 
     def build(self):
         results = []
+        irq_histories = []
         for lag in APB_LAGS:
             for access in self.apb:
                 access["seen"] = []
             lines, checker = self.simulate(lag)
             results.append((lines, [tuple(a["seen"]) for a in self.apb]))
+            irq_histories.append(checker.irq_history)
         reference = results[0]
         for other in results[1:]:
             if other[0] != reference[0]:
@@ -145,6 +158,7 @@ class Case:
                 raise RuntimeError(f"{self.name}: APB at {access['cycle']} expected pslverr {access['slverr']}")
         self.events = reference[0]
         self.checker = checker
+        self.irq_windows = irq_windows(irq_histories, self.end)
         return self
 
     # files
@@ -174,7 +188,27 @@ class Case:
                 expect.write(f"F {name} {value}\n")
             for cycle, row, columns, error, ref, held in self.events:
                 expect.write(f"E {cycle} {row:x} {columns:08x} {error} {ref} {held}\n")
+            for first, last, level in self.irq_windows:
+                expect.write(f"I {first} {last} {level}\n")
         return folder
+
+
+def irq_windows(histories, end):
+    """Windows (first, last, level) in which irq is settled at every APB lag."""
+    changes = {0, end}
+    for history in histories:
+        for cycle in range(1, end):
+            if history[cycle] != history[cycle - 1]:
+                changes.add(cycle)
+    changes = sorted(changes)
+    windows = []
+    for start, stop in zip(changes, changes[1:]):
+        first = 0 if start == 0 else start + IRQ_SETTLE
+        last = min(stop - IRQ_GUARD, end - 1)
+        levels = {history[start] for history in histories}
+        if last - first + 1 >= IRQ_SHORTEST and len(levels) == 1:
+            windows.append((first, last, levels.pop()))
+    return windows
 
 
 def job_word(fmt, panels, blocks):
@@ -468,21 +502,34 @@ def case_workload(terms):
     return case
 
 
-def finish(case, cycle, reads=()):
+def finish(case, cycle, reads=(), drain=False):
     """Reads after the traffic has drained, then the end of the run."""
     cycle += 30
     for address in reads:
         case.read(cycle, address)
         cycle += APB_SPACING
+    if drain:
+        cycle = drain_log(case, cycle)
     case.sync(cycle)
     case.end = cycle + 10
     return case
 
 
+def drain_log(case, cycle):
+    """Empty the log and clear ERROR back to back, so that irq falls, and read STATUS."""
+    for _ in range(m.LOG_DEPTH):
+        case.write(cycle, m.LOG_POP, 0, synced=True)
+    case.write(cycle, m.ERROR, 0x3FF, synced=True)
+    case.sync(cycle + 1)
+    case.read(cycle + IRQ_SETTLE + 2 * IRQ_SHORTEST, m.STATUS)
+    case.note(f"{cycle}: the log is emptied and ERROR cleared; irq falls")
+    return cycle + IRQ_SETTLE + 2 * IRQ_SHORTEST + APB_SPACING
+
+
 def case_mxfp8(terms):
     case = Case("mxfp8" if terms == 8 else "terms4/mxfp8", terms)
     rng = random.Random(2002 + terms)
-    start = case.arm_and_jobs(0, [(m.MXFP8, 1, 2)])
+    start = case.arm_and_jobs(0, [(m.MXFP8, 1, 2)], irq=True)
     engine = Engine(case, rng)
     engine.gemm(m.MXFP8, 1, 2)
     extreme = engine.blocks[1]
@@ -507,13 +554,39 @@ def case_mxfp8(terms):
     case.note("result errors: +1, -1, sign bit, -2^20, 2^40 and +5 are flagged; +127 and +127000 alias to the same residue and are not")
     first, last, count = fill_phrase(engine)
     case.facts += [("steps", count), ("first_step", first), ("last_step", last)]
-    return finish(case, finish_cycle, (m.STEPS, m.ERROR))
+    finish_cycle = void_overrun(case, rng, finish_cycle + 40)
+    return finish(case, finish_cycle, (m.STEPS, m.ERROR), drain=True)
+
+
+def void_overrun(case, rng, cycle):
+    """Two INT8 blocks; the second is void and its completions overrun the first's sums."""
+    cycle = rearm(case, cycle, [(m.INT8, 1, 2)])
+    engine = Engine(case, rng)
+    engine.gemm(m.INT8, 1, 2)
+
+    def b_gate(engine, cycle, panel, beat):
+        return panel != 1 or beat < 255 or 0 in engine.last_step
+
+    engine.b_gate = b_gate
+    engine.idle_hold = {1: (None, 4)}
+    engine.lead_exact = {1: 31}
+    for beat in range(m.RESULT_BEATS):
+        engine.result_after[(0, 0, beat)] = (1, 0, m.ROWS - 1)
+        if beat % 9 == 0:
+            engine.inject(0, 0, beat, beat % 8, 1)
+    finish_cycle = engine.run(cycle)
+    log = engine.log
+    case.note(f"{cycle}: INT8 GEMM of two blocks, K = 128; block 1 lacks its B lead (31 unheld cycles) and is void")
+    case.note(f"block 0 results wait until block 1 row 31 has completed ({log['completions'][(1, 0, m.ROWS - 1)]}), so every void")
+    case.note("completion overruns a sum in all 32 columns; the late block 0 results, some of them wrong, then meet void")
+    case.note("marks and are discarded without an event, and block 1 results wait in the slots")
+    return finish_cycle
 
 
 def case_gemm_chain():
     case = Case("gemm_chain")
     rng = random.Random(3003)
-    start = case.arm_and_jobs(0, [(m.INT8, 1, 1), (m.MXFP8, 1, 1), (m.INT8, 1, 1)])
+    start = case.arm_and_jobs(0, [(m.INT8, 1, 1), (m.MXFP8, 1, 1), (m.INT8, 1, 1)], irq=True)
     engine = Engine(case, rng)
     engine.gemm(m.INT8, 1, 1)
     engine.gemm(m.MXFP8, 1, 1)
@@ -532,13 +605,13 @@ def case_gemm_chain():
     case.note(f"and its first step ({steps[2 * m.PANEL_BEATS]}) follows its beat 511 by one cycle")
     case.note("the A tap runs 100 beats behind the B tap, so B takes the MXFP8 entry while A still fills the INT8 panel")
     case.facts += [("steps", len(steps)), ("first_step", steps[0]), ("last_step", steps[-1])]
-    return finish(case, finish_cycle, (m.STEPS, m.STATUS, m.ERROR))
+    return finish(case, finish_cycle, (m.STEPS, m.STATUS, m.ERROR), drain=True)
 
 
 def case_holds():
     case = Case("holds")
     rng = random.Random(4004)
-    start = case.arm_and_jobs(0, [(m.MXFP8, 1, 3)])
+    start = case.arm_and_jobs(0, [(m.MXFP8, 1, 3)], irq=True)
     engine = Engine(case, rng)
     engine.gemm(m.MXFP8, 1, 3)
     offsets = [1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 6, 7]
@@ -561,13 +634,13 @@ def case_holds():
     case.note("a 300-cycle hold follows the last step of panel 0 while panel 2 refills buffer 0 at full rate")
     case.note("held counts cycles after ref_cycle and before the event in which the registered hold is high")
     case.facts.append(("hold_cycles", len(engine.held)))
-    return finish(case, finish_cycle, (m.STEPS, m.ERROR))
+    return finish(case, finish_cycle, (m.STEPS, m.ERROR), drain=True)
 
 
 def case_b_lead():
     case = Case("b_lead")
     rng = random.Random(5005)
-    start = case.arm_and_jobs(0, [(m.INT8, 1, 4)])
+    start = case.arm_and_jobs(0, [(m.INT8, 1, 4)], irq=True)
     engine = Engine(case, rng)
     engine.gemm(m.INT8, 1, 4)
 
@@ -599,13 +672,13 @@ def case_b_lead():
     case.note("block 3 follows without a gap and is checked")
     for panel in range(4):
         case.note(f"panel {panel}: lo half done at {log['b_lo'][panel]}, last step at {log['last_step'][panel]}")
-    return finish(case, finish_cycle, (m.STEPS, m.ERROR))
+    return finish(case, finish_cycle, (m.STEPS, m.ERROR), drain=True)
 
 
 def case_results():
     case = Case("results")
     rng = random.Random(6006)
-    start = case.arm_and_jobs(0, [(m.INT8, 1, 4)])
+    start = case.arm_and_jobs(0, [(m.INT8, 1, 4)], irq=True)
     engine = Engine(case, rng)
     engine.gemm(m.INT8, 1, 4)
 
@@ -629,8 +702,14 @@ def case_results():
     # block 2 row 31 results come after block 3 row 31 completes: overrun
     for beat in range(124, 128):
         engine.result_after[(2, 0, beat)] = (3, 0, 31)
-    engine.inject(3, 0, 20, 3, 1)
+    for beat in range(48):
+        engine.inject(3, 0, beat, (5 * beat + beat // 8) % 8, 1 + beat)
     finish_cycle = engine.run(start)
+
+    # errors in step with the wrong block 3 results fill the collector queue
+    burst = engine.log["results"][(3, 0, 2)]
+    for cycle in range(burst, burst + 6):
+        case.port(cycle).update(step_valid=1, hold=1, row=cycle % m.ROWS)
 
     # the last results again, so that row 31 results meet results still waiting: overrun
     cycle = finish_cycle + 20
@@ -645,7 +724,9 @@ def case_results():
     case.note("block 1 row 31 results come 200 cycles late (legal for INT8)")
     case.note("block 2 row 31 results come after block 3 row 31 completes: overrun, then the late results mismatch")
     case.note("block 3 results are sent a second time at the end: row 31 results meet waiting results, overrun")
-    return finish(case, finish_cycle, (m.STEPS, m.ERROR, m.MISMATCHES))
+    case.note(f"block 3 beats 0 to 47 carry one wrong word each, and step_valid with step_hold from {burst} to {burst + 5}")
+    case.note("adds a STEP_IN_HOLD event a cycle, so the collector queue fills to six and turns over all its entries")
+    return finish(case, finish_cycle, (m.STEPS, m.ERROR, m.MISMATCHES), drain=True)
 
 
 def rearm(case, cycle, jobs):
@@ -677,6 +758,7 @@ def case_protocol():
     block = Block(rng, m.INT8, 1)
 
     # fill with the queue empty and a step in hold in one cycle, then a late job entry
+    case.write(0, m.IRQ_EN, 1, synced=True)
     cycle = rearm(case, 0, [])
     case.port(cycle).update(a_valid=1, a_data=block.a_beat(0, 0))
     step_at(case, cycle, 0, first=1, hold=1)
@@ -738,7 +820,7 @@ def case_protocol():
     case.note(f"{last}: A beat 0 of the third panel in the cycle of panel 0's last step: REFILL_EARLY")
     case.note("ERROR bit 4 is reserved: both taps take the same entries in the same order, so a step always finds")
     case.note("A and B panels of one job; PARITY needs a corrupted SRAM bit and cannot be raised from the ports")
-    return finish(case, last + 20, (m.STATUS, m.ERROR, m.STEPS, m.LOG_ROW))
+    return finish(case, last + 20, (m.STATUS, m.ERROR, m.STEPS, m.LOG_ROW), drain=True)
 
 
 def case_resets():
@@ -771,6 +853,8 @@ def case_resets():
     both_reset = cycle + rng.randrange(1000, 1100)
     engine.stop = both_reset + 43 + m.RESET_RELEASE + 1
     engine.run(cycle)
+    case.port(cycle + 5).update(step_valid=1, hold=1)
+    case.note(f"{cycle + 5}: a step in hold sets ERROR, so irq rises until the APB reset clears IRQ_EN")
     for reset_cycle in range(apb_reset, apb_reset + 43):
         case.port(reset_cycle)["apb_rst"] = True
     case.last_free_apb = apb_reset + 33

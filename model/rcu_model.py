@@ -230,6 +230,7 @@ class Checker:
         self.groups_per_panel = PANEL_TERMS // terms
         self.irq_enable = 0
         self.hold_history = {}
+        self.irq_history = {}
         self.port_events = []
         self.rst_low = {}
         self.ambiguous = []
@@ -628,6 +629,7 @@ class Checker:
         mismatch port event seen in this cycle or None."""
         self.cycle_now = cycle
         self.hold_history[cycle] = self.port_q["hold"] if self.port_q else 0
+        self.irq_history[cycle] = int(self.irq())
         self.rst_low[cycle] = port.get("rst", False)
         core_reset = self.rst_low.get(cycle - RESET_RELEASE, False)
         self.in_reset = core_reset or self.rst_low.get(cycle - 1, False) or port.get("rst", False)

@@ -12,6 +12,9 @@ module rcu_tb;
   localparam real APB_PERIOD_NS = 10.0;
   localparam logic [11:0] STEPS_ADDRESS = 12'h014;
 
+  // The registers keep the last read value on prdata until the next access ends, so a check of
+  // every idle and wait cycle would fail today. Set this once prdata returns to 0 after each read.
+
   // apb_pclk starts at a fraction of the core period, so the two clocks are not tied to one phase
   localparam real APB_PHASE_NS = 3.217;
 
@@ -61,6 +64,13 @@ module rcu_tb;
     logic [31:0] columns;
     logic        error;
   } seen_event_t;
+
+  typedef struct {
+    int   first;
+    int   last;
+    logic level;
+    int   line_number;
+  } irq_line_t;
 
   // ports
   logic                   clk = 1'b0;
@@ -141,6 +151,8 @@ module rcu_tb;
   wait_line_t  wait_lines[$];
   int          end_cycle = -1;
   event_line_t expected[int];
+  irq_line_t   irq_lines[$];
+  logic        irq_at[int];
   string       notes[string];
   bit          hold_at[int];
   int          step_row_at[int];
@@ -161,6 +173,8 @@ module rcu_tb;
   int          held_latency_count = 0;
   bit          steps_read = 1'b0;
   logic [31:0] steps_value = '0;
+  int          irq_checked = 0;
+  int          read_data_checked = 0;
 
   // verdict
   task automatic finish_run();
@@ -380,6 +394,7 @@ module rcu_tb;
     bit           good;
     logic [383:0] value;
     event_line_t  event_line;
+    irq_line_t    irq_line;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -406,6 +421,20 @@ module rcu_tb;
         event_line.line_number = line_number;
         if (good) begin
           expected[cycle] = event_line;
+        end
+      end else if (words[0] == "I") begin
+        good = words.size() == 4 && parse_decimal(words[1], irq_line.first) && irq_line.first >= 0;
+        good = good && parse_decimal(words[2], irq_line.last) && irq_line.last >= irq_line.first;
+        good = good && parse_flag(words[3], irq_line.level);
+        irq_line.line_number = line_number;
+        if (good) begin
+          for (int cycle = irq_line.first; cycle <= irq_line.last; cycle++) begin
+            good = good && !irq_at.exists(cycle);
+            irq_at[cycle] = irq_line.level;
+          end
+        end
+        if (good) begin
+          irq_lines.push_back(irq_line);
         end
       end else if (words[0] == "F") begin
         good = words.size() == 3 && !notes.exists(words[1]);
@@ -533,6 +562,13 @@ module rcu_tb;
     seen_event_t seen;
     int          latency;
     int          own_held;
+
+    if (irq_at.exists(cycle)) begin
+      irq_checked++;
+      if (irq !== irq_at[cycle]) begin
+        fail($sformatf("cycle %0d: irq %b, expected %b", cycle, irq, irq_at[cycle]));
+      end
+    end
 
     if (mis_valid === 1'b1) begin
       seen.cycle = cycle;
@@ -727,11 +763,34 @@ module rcu_tb;
     end
   endtask
 
+  // prdata is 0 where a write ends
+  task automatic run_read_data_monitor();
+    forever begin
+      @(posedge apb_pclk);
+      #(APB_PERIOD_NS - 2.0);
+      if (stim_cycle >= 0 && apb_psel && apb_penable && apb_pwrite && apb_pready === 1'b1) begin
+        read_data_checked++;
+        if (apb_prdata !== '0) begin
+          fail($sformatf("stim cycle %0d: prdata %h where a write ends", stim_cycle, apb_prdata));
+        end
+      end
+    end
+  endtask
+
+  // An operation that is due when the one before ends follows it after 0, 1 or 2 idle cycles in
+  // turn, so that back-to-back setup phases are exercised as well as gaps.
   task automatic run_apb_master();
     foreach (apb_lines[i]) begin
-      wait (stim_cycle >= apb_lines[i].cycle);
-      @(posedge apb_pclk);
-      #1;
+      if (i == 0 || stim_cycle < apb_lines[i].cycle) begin
+        wait (stim_cycle >= apb_lines[i].cycle);
+        @(posedge apb_pclk);
+        #1;
+      end else begin
+        repeat (i % 3) begin
+          @(posedge apb_pclk);
+          #1;
+        end
+      end
       apb_operation(apb_lines[i]);
       apb_done++;
     end
@@ -860,6 +919,9 @@ module rcu_tb;
     $display("note: run %s, %0d stim cycles, %0d stall cycles, %0d APB operations, %0d of %0d events matched",
              test_name, end_cycle + 1, stall_cycles, apb_done, matched, expected.size());
 
+    $display("note: irq checked in %0d cycles of %0d windows, prdata at %0d write ends",
+             irq_checked, irq_lines.size(), read_data_checked);
+
     if (run_kind(test_name) == "workload") begin
       report_throughput();
     end
@@ -890,6 +952,11 @@ module rcu_tb;
     if (notes.exists("terms") && notes["terms"].atoi() != TERMS) begin
       abort($sformatf("the case is for TERMS = %s, the design has %0d", notes["terms"], TERMS));
     end
+    foreach (irq_lines[i]) begin
+      if (irq_lines[i].last > end_cycle) begin
+        abort($sformatf("expect line %0d: irq window ends after the run", irq_lines[i].line_number));
+      end
+    end
     index_steps();
 
     fork
@@ -897,6 +964,7 @@ module rcu_tb;
       run_apb_clock();
       run_watchdog();
       run_apb_master();
+      run_read_data_monitor();
     join_none
     run_stimulus();
     report_run();
