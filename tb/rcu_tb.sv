@@ -169,6 +169,7 @@ module rcu_tb;
   int          worst_latency = -1;
   int          worst_latency_cycle = -1;
   int          latency_count = 0;
+  int          contended_count = 0;
   int          worst_held_latency = -1;
   int          held_latency_count = 0;
   bit          steps_read = 1'b0;
@@ -610,7 +611,11 @@ module rcu_tb;
       fail($sformatf("cycle %0d: latency %0d unheld cycles from cycle %0d, above %0d",
                      cycle, latency, line.reference, LATENCY_BOUND));
     end
-    if (own_held > 0) begin
+    // an event right behind another on the port may have waited in the collector's queue, so only
+    // events after an idle port cycle count for the figure, which is defined without contention
+    if (expected.exists(cycle - 1) && expected[cycle - 1].seen) begin
+      contended_count++;
+    end else if (own_held > 0) begin
       held_latency_count++;
       if (latency > worst_held_latency) begin
         worst_held_latency = latency;
@@ -928,6 +933,9 @@ module rcu_tb;
     if (held_latency_count > 0) begin
       $display("note: worst latency of %0d events across holds %0d unheld cycles", held_latency_count,
                worst_held_latency);
+    end
+    if (contended_count > 0) begin
+      $display("note: %0d events right behind another event are left out of the latency figure", contended_count);
     end
     if (latency_count > 0) begin
       $display("note: worst latency of %0d events without holds %0d cycles, at cycle %0d", latency_count,
