@@ -1,0 +1,97 @@
+====
+Runs
+====
+
+Every run that decided something, with the figures its own reports gave. Timing is at the SS corner
+(0.63 V, 100 C) with 5% derates early and late on cells and nets, 28 ps setup and 8 ps hold
+uncertainty, scan flops and the RTL's clock gates in place. Until the clock tree is built, clocks are
+ideal and hold is read at FF without hold repair. Overflow is that of global routing and DRC is the
+router's count. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 9 8 9 9 7 10 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - tile-synth-slvt
+     - rcu_tile
+     - synthesis
+     - +306 (no wires)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 2,845
+     - ``tile-synthesis.rst``
+   * - tile-synth-lvt
+     - rcu_tile
+     - synthesis
+     - +177 (no wires)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 2,829
+     - ``tile-synthesis.rst``
+   * - tile-place-case
+     - rcu_tile
+     - placement
+     - +47.9
+     - 0
+     - +8.9
+     - \-
+     - \-
+     - \-
+     - ``tile-scan-enable.rst``
+   * - tile-place-budget
+     - rcu_tile
+     - placement
+     - +29.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``tile-scan-enable.rst``
+   * - tile-place
+     - rcu_tile
+     - placement
+     - +9.7
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - 3,097
+     - ``tile-placement.rst``
+   * - top-place
+     - rcu_top
+     - placement
+     - +0.7
+     - 0
+     - -11.0
+     - \-
+     - \-
+     - 2,815 (top cells)
+     - ``top-placement.rst``
+   * - top-cts-stock
+     - rcu_top
+     - clock tree (stopped)
+     - -434
+     - \-
+     - -670
+     - \-
+     - \-
+     - \-
+     - ``top-clock-tree.rst``
+
+The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
+the flow's picture step from the placed databases.
