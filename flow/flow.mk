@@ -15,8 +15,9 @@ define flow_level
 $(1)_BUILD := $(FLOW_ROOT)/build/flow/$(1)
 $(1)_NETLIST := $$($(1)_BUILD)/results/asap7/$(1)/base/1_2_yosys.v
 $(1)_COMMON := $(FLOW_ROOT)/flow/load.tcl $(FLOW_ROOT)/flow/$(1)/settings.tcl
+$(1)_SOURCES ?= $$(wildcard $(FLOW_ROOT)/rtl/*.sv)
 
-$$($(1)_NETLIST): $(FLOW_ROOT)/flow/$(1)/config.mk $$(wildcard $(FLOW_ROOT)/rtl/*.sv)
+$$($(1)_NETLIST): $(FLOW_ROOT)/flow/$(1)/config.mk $$($(1)_SOURCES)
 	$$(MAKE) -C $(FLOW_ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$$($(1)_BUILD) \
 	  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $$@
 
@@ -50,13 +51,50 @@ $(1)-check: $$($(1)_BUILD)/5_place.odb
 	cd $(FLOW_ROOT) && LEVEL=$(1) DB=$$< openroad -no_init -exit scripts/check_floorplan.tcl
 endef
 
+# the tile's netlist follows only its own sources
+rcu_tile_SOURCES := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/designs/rcu_tile.json'))['files']))"))
 $(eval $(call flow_level,rcu_tile))
 
-# tile views for the top, from the placed tile
-$(rcu_tile_BUILD)/views/rcu_tile.lef: $(rcu_tile_BUILD)/5_place.odb $(FLOW_ROOT)/flow/abstract.tcl
-	$(call flow_stage,rcu_tile,flow/abstract.tcl,6_views_slow,CORNERS=slow)
-	$(call flow_stage,rcu_tile,flow/abstract.tcl,6_views_fast,CORNERS=fast)
-	$(call flow_stage,rcu_tile,flow/abstract.tcl,6_views_typical,CORNERS=typical)
+# clock tree, routing, fill and stream
+define flow_finish
+$$($(1)_BUILD)/6_cts.odb: $$($(1)_BUILD)/5_place.odb $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/constraints/$(1).sdc
+	$$(call flow_stage,$(1),flow/cts.tcl,6_cts)
+
+$$($(1)_BUILD)/7_groute.odb: $$($(1)_BUILD)/6_cts.odb $(FLOW_ROOT)/flow/route.tcl
+	$$(call flow_stage,$(1),flow/route.tcl,7_groute,ROUTE=global)
+
+$$($(1)_BUILD)/8_route.odb: $$($(1)_BUILD)/7_groute.odb $(FLOW_ROOT)/flow/route.tcl
+	$$(call flow_stage,$(1),flow/route.tcl,8_route,ROUTE=detailed)
+
+$$($(1)_BUILD)/final.odb: $$($(1)_BUILD)/8_route.odb $(FLOW_ROOT)/flow/finish.tcl
+	$$(call flow_stage,$(1),flow/finish.tcl,9_finish)
+
+$$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/final.odb $(FLOW_ROOT)/flow/stream.sh
+	cd $(FLOW_ROOT) && flow/stream.sh $(1) $$($(1)_BUILD) > $$($(1)_BUILD)/logs/10_stream.log 2>&1
+
+$$($(1)_BUILD)/routed.png: $$($(1)_BUILD)/final.odb $(FLOW_ROOT)/flow/image.tcl
+	cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen PROJECT_ROOT=$(FLOW_ROOT) DESIGN=$(1) BUILD_DIR=$$($(1)_BUILD) \
+	  openroad -no_init -gui -threads $(FLOW_THREADS) -exit flow/image.tcl > $$($(1)_BUILD)/logs/10_image.log 2>&1
+
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-finish $(1)-gds $(1)-image
+$(1)-cts: $$($(1)_BUILD)/6_cts.odb
+$(1)-groute: $$($(1)_BUILD)/7_groute.odb
+$(1)-route: $$($(1)_BUILD)/8_route.odb
+$(1)-finish: $$($(1)_BUILD)/final.odb
+$(1)-gds: $$($(1)_BUILD)/final.gds
+$(1)-image: $$($(1)_BUILD)/routed.png
+endef
+
+$(eval $(call flow_finish,rcu_tile))
+
+# tile views for the top, one corner a session, from the routed tile; continuous integration takes
+# them from the placed tile (TILE_VIEW_DB=5_place.odb) to reach the top's synthesis in minutes
+TILE_VIEW_DB ?= final.odb
+$(rcu_tile_BUILD)/views/rcu_tile.lef: $(rcu_tile_BUILD)/$(TILE_VIEW_DB) $(FLOW_ROOT)/flow/abstract.tcl
+	$(call flow_stage,rcu_tile,flow/abstract.tcl,11_views_slow,CORNERS=slow VIEW_DB=$(TILE_VIEW_DB))
+	$(call flow_stage,rcu_tile,flow/abstract.tcl,11_views_fast,CORNERS=fast VIEW_DB=$(TILE_VIEW_DB))
+	$(call flow_stage,rcu_tile,flow/abstract.tcl,11_views_typical,CORNERS=typical VIEW_DB=$(TILE_VIEW_DB))
 
 .PHONY: rcu_tile-views
 rcu_tile-views: $(rcu_tile_BUILD)/views/rcu_tile.lef
@@ -71,3 +109,62 @@ $(rcu_top_NETLIST): $(FLOW_ROOT)/flow/rcu_top/config.mk $(wildcard $(FLOW_ROOT)/
 
 .PHONY: rcu_top-synth
 rcu_top-synth: $(rcu_top_NETLIST)
+
+# top stages, with the tiles and SRAMs as their views
+rcu_top_COMMON := $(FLOW_ROOT)/flow/load.tcl $(FLOW_ROOT)/flow/rcu_top/settings.tcl
+rcu_top_KIT := $(FLOW_ORFS)/platforms/asap7
+rcu_top_ENV := \
+  EXTRA_LEFS="$(rcu_top_KIT)/lef/fakeram_256x64.lef $(rcu_tile_BUILD)/views/rcu_tile.lef" \
+  EXTRA_LIBS="slow $(rcu_top_KIT)/lib/NLDM/fakeram_256x64.lib fast $(rcu_top_KIT)/lib/NLDM/fakeram_256x64.lib \
+    slow $(rcu_tile_BUILD)/views/rcu_tile_slow.lib fast $(rcu_tile_BUILD)/views/rcu_tile_fast.lib"
+
+$(rcu_top_BUILD)/2_floorplan.odb: $(rcu_top_NETLIST) $(rcu_top_COMMON) $(FLOW_ROOT)/flow/rcu_top/floorplan.tcl \
+  $(FLOW_ROOT)/flow/rcu_top/pins.tcl $(FLOW_ROOT)/constraints/rcu_top.sdc
+	$(call flow_stage,rcu_top,flow/rcu_top/floorplan.tcl,2_floorplan,$(rcu_top_ENV))
+
+$(rcu_top_BUILD)/3_pdn.odb: $(rcu_top_BUILD)/2_floorplan.odb $(FLOW_ROOT)/flow/rcu_top/pdn.tcl
+	$(call flow_stage,rcu_top,flow/rcu_top/pdn.tcl,3_pdn,$(rcu_top_ENV))
+
+$(rcu_top_BUILD)/4_scan.odb: $(rcu_top_BUILD)/3_pdn.odb $(FLOW_ROOT)/flow/scan_swap.tcl
+	$(call flow_stage,rcu_top,flow/scan_swap.tcl,4_scan,$(rcu_top_ENV))
+
+$(rcu_top_BUILD)/5_place.odb: $(rcu_top_BUILD)/4_scan.odb $(FLOW_ROOT)/flow/place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl \
+  $(FLOW_ROOT)/flow/rcu_top/chains.tcl $(FLOW_ROOT)/flow/rcu_top/pins.tcl
+	$(call flow_stage,rcu_top,flow/place.tcl,5_place,$(rcu_top_ENV))
+
+$(rcu_top_BUILD)/reports/5_place.func.timing.txt: $(rcu_top_BUILD)/5_place.odb $(FLOW_ROOT)/flow/report_place.tcl
+	$(call flow_stage,rcu_top,flow/report_place.tcl,5_report_func,$(rcu_top_ENV) MODE=func)
+	$(call flow_stage,rcu_top,flow/report_place.tcl,5_report_shift,$(rcu_top_ENV) MODE=shift)
+
+.PHONY: rcu_top-floorplan rcu_top-pdn rcu_top-scan rcu_top-place rcu_top-report rcu_top-check
+rcu_top-floorplan: $(rcu_top_BUILD)/2_floorplan.odb
+rcu_top-pdn: $(rcu_top_BUILD)/3_pdn.odb
+rcu_top-scan: $(rcu_top_BUILD)/4_scan.odb
+rcu_top-place: $(rcu_top_BUILD)/5_place.odb
+rcu_top-report: $(rcu_top_BUILD)/reports/5_place.func.timing.txt
+
+rcu_top-check: $(rcu_top_BUILD)/5_place.odb
+	cd $(FLOW_ROOT) && $(rcu_top_ENV) LEVEL=rcu_top DB=$< openroad -no_init -exit scripts/check_floorplan.tcl
+
+$(rcu_top_BUILD)/6_cts.odb: $(rcu_top_BUILD)/5_place.odb $(FLOW_ROOT)/flow/rcu_top/cts.tcl $(FLOW_ROOT)/constraints/rcu_top.sdc
+	$(call flow_stage,rcu_top,flow/rcu_top/cts.tcl,6_cts,$(rcu_top_ENV))
+
+.PHONY: rcu_top-cts
+rcu_top-cts: $(rcu_top_BUILD)/6_cts.odb
+
+$(rcu_top_BUILD)/reports/bumps.toml: $(rcu_top_BUILD)/3_pdn.odb $(FLOW_ROOT)/flow/rcu_top/bumps.tcl
+	$(call flow_stage,rcu_top,flow/rcu_top/bumps.tcl,3_bumps,$(rcu_top_ENV))
+
+$(rcu_top_BUILD)/placed.png: $(rcu_top_BUILD)/5_place.odb $(FLOW_ROOT)/flow/rcu_top/picture.tcl $(FLOW_ROOT)/flow/rcu_top/picture.py
+	$(call flow_stage,rcu_top,flow/rcu_top/picture.tcl,5_picture,$(rcu_top_ENV) PICTURE_DB=$< PICTURE=$@)
+
+$(rcu_top_BUILD)/tile_placed.png: $(rcu_tile_BUILD)/5_place.odb $(FLOW_ROOT)/flow/rcu_top/picture.tcl $(FLOW_ROOT)/flow/rcu_top/picture.py
+	$(call flow_stage,rcu_top,flow/rcu_top/picture.tcl,5_picture_tile,PICTURE_DB=$< PICTURE=$@)
+
+$(rcu_top_BUILD)/reports/6_cts.latency.txt: $(rcu_top_BUILD)/6_cts.odb $(FLOW_ROOT)/flow/rcu_top/report_clock.tcl
+	$(call flow_stage,rcu_top,flow/rcu_top/report_clock.tcl,6_report_clock,$(rcu_top_ENV))
+
+.PHONY: rcu_top-bumps rcu_top-picture rcu_top-clock-report
+rcu_top-bumps: $(rcu_top_BUILD)/reports/bumps.toml
+rcu_top-picture: $(rcu_top_BUILD)/placed.png $(rcu_top_BUILD)/tile_placed.png
+rcu_top-clock-report: $(rcu_top_BUILD)/reports/6_cts.latency.txt

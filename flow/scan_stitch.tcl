@@ -1,5 +1,5 @@
 # chains in slices of the placed flops, each running south from its scan input and back north to its scan output
-proc stitch_chains {flops indices} {
+proc stitch_chains {flops indices {not_last {}}} {
   set block [ord::get_db_block]
   set placed {}
   foreach flop $flops {
@@ -16,6 +16,23 @@ proc stitch_chains {flops indices} {
     set order [concat \
       [lsort -integer -decreasing -index 2 [lrange $slice 0 [expr {$half - 1}]]] \
       [lsort -integer -index 2 [lrange $slice $half end]]]
+
+    # the chain ends on its last flop that no pattern in not_last names
+    set end [expr {[llength $order] - 1}]
+    for {set last $end} {$last > 0} {incr last -1} {
+      set named 0
+      foreach pattern $not_last {
+        if {[string match $pattern [[lindex $order $last 0] getName]]} {
+          set named 1
+        }
+      }
+      if {!$named} {
+        break
+      }
+    }
+    if {$last < $end} {
+      set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    }
 
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
     foreach entry $order {

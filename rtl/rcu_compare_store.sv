@@ -184,7 +184,13 @@ module rcu_compare_store
     assign value[row] = stored_value;
   end
 
-  // events
+  // events, with the row cleared when there is nothing to report
+  logic completion_event;
+  logic result_event;
+
+  assign completion_event = |{completion_mismatch, completion_overrun};
+  assign result_event = |{result_mismatch, result_overrun};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cev_valid <= 1'b0;
@@ -196,12 +202,12 @@ module rcu_compare_store
       rev_mismatch <= '0;
       rev_overrun <= '0;
     end else begin
-      cev_valid <= |{completion_mismatch, completion_overrun};
-      cev_row <= completion_row;
+      cev_valid <= completion_event;
+      cev_row <= completion_event ? completion_row : '0;
       cev_mismatch <= completion_mismatch;
       cev_overrun <= completion_overrun;
-      rev_valid <= |{result_mismatch, result_overrun};
-      rev_row <= result_row;
+      rev_valid <= result_event;
+      rev_row <= result_event ? result_row : '0;
       rev_mismatch <= result_mismatch;
       rev_overrun <= result_overrun;
     end

@@ -107,15 +107,9 @@ module rcu_sequencer
     end
   end
 
+  // as at the taps, stop masks the step where it is examined
   always_ff @(posedge clk) begin
-    if (stop) begin
-      port_valid <= 1'b0;
-    end else begin
-      port_valid <= step_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    port_valid <= step_valid;
     port_row <= step_row;
     port_first <= step_first;
     port_last <= step_last;
@@ -320,8 +314,7 @@ module rcu_sequencer
     end
   end
 
-  // void from the first unloaded group to the end of the block, which is
-  // also the only group of the block that raises the error
+  // a block is void from its first unloaded group on, and only that group raises the error
   logic void_block;
   logic step_void;
   logic b_not_loaded;

@@ -39,18 +39,13 @@ module rcu_tap_fold
 );
 
   // port register
+  // The valid needs no clear, because stop masks the beat where it is examined,
+  // so a beat in the first armed cycle is taken.
   logic        port_valid;
   logic [63:0] port_data;
 
   always_ff @(posedge clk) begin
-    if (stop) begin
-      port_valid <= 1'b0;
-    end else begin
-      port_valid <= beat_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    port_valid <= beat_valid;
     port_data <= beat_data;
   end
 

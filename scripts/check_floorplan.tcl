@@ -19,6 +19,23 @@ proc limit_value {file key} {
   return $value
 }
 
+# engine interfaces on the north edge of the top, all else on its west edge
+proc pin_side {name} {
+  global level pin_edge
+  if {$level eq "rcu_tile"} {
+    return $pin_edge
+  }
+  if {[regexp {^(a|b|step|res|mis)_} $name]} {
+    return top
+  }
+  return left
+}
+
+proc micron {value} {
+  global dbu
+  return [expr {$value / $dbu}]
+}
+
 proc layer_level {name} {
   return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
 }
@@ -65,11 +82,24 @@ regexp {TILE_CHAINS\s*=\s*([0-9]+)} [read [open rtl/rcu_pkg.sv]] -> tile_chains
 
 # flow settings
 source $settings
-verdict [expr {$utilization == $target_utilization}] settings:utilization "$utilization% set, $target_utilization% specified"
+if {$level eq "rcu_tile"} {
+  verdict [expr {$utilization == $target_utilization}] settings:utilization "$utilization% set, $target_utilization% specified"
+}
 verdict [expr {$top_layer eq $limit_top_layer}] settings:top_layer "$top_layer set, $limit_top_layer specified"
 verdict [expr {$scan_chain_limit <= $chain_limit}] settings:chain_limit "$scan_chain_limit set, at most $chain_limit"
 if {$level eq "rcu_tile"} {
   verdict [expr {$scan_chains == $tile_chains}] settings:chains "$scan_chains set, TILE_CHAINS is $tile_chains"
+} else {
+  set package [read [open rtl/rcu_pkg.sv]]
+  regexp {TOP_CORE_CHAINS\s*=\s*([0-9]+)} $package -> top_core_chains
+  regexp {TOP_APB_CHAINS\s*=\s*([0-9]+)} $package -> top_apb_chains
+  set first_top_chain [expr {8 * $tile_chains}]
+  set expected_chains {}
+  for {set chain 0} {$chain < $top_core_chains + $top_apb_chains} {incr chain} {
+    lappend expected_chains [expr {$first_top_chain + $chain}]
+  }
+  verdict [expr {[concat $core_chains $apb_chains] eq $expected_chains}] settings:chains \
+    "top chains $core_chains and $apb_chains set, package gives $expected_chains"
 }
 
 read_db $::env(DB)
@@ -99,9 +129,146 @@ set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set placed_utilization [expr {100.0 * $cell_area / $core_area}]
 verdict [expr {$unplaced == 0}] placement:placed "$unplaced instances unplaced"
 verdict [expr {$taps > 0}] placement:taps "$taps tap cells"
-verdict [expr {abs($placed_utilization - $target_utilization) <= $utilization_tolerance}] placement:utilization \
-  [format "%.1f%% placed (%.0f of %.0f um2), target %d%% +/- %d" $placed_utilization $cell_area $core_area \
-  $target_utilization $utilization_tolerance]
+
+# every cell within the kit's 30 um of a tap in its own row
+set tap_reach 30.0
+set row_taps [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend row_taps [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set far {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest 1e12
+  if {[dict exists $row_taps [$box yMin]]} {
+    foreach x [dict get $row_taps [$box yMin]] {
+      set nearest [expr {min($nearest, abs($x - $centre))}]
+    }
+  }
+  if {$nearest / $dbu > $tap_reach} {
+    lappend far [$inst getName]
+  }
+}
+verdict [expr {![llength $far]}] placement:tap_reach "[llength $far] cells farther than $tap_reach um from a tap in their row [lrange $far 0 2]"
+if {$level eq "rcu_tile"} {
+  verdict [expr {abs($placed_utilization - $target_utilization) <= $utilization_tolerance}] placement:utilization \
+    [format "%.1f%% placed (%.0f of %.0f um2), target %d%% +/- %d" $placed_utilization $cell_area $core_area \
+    $target_utilization $utilization_tolerance]
+}
+
+# top floorplan: outline, tile rows and channels, macro orientation, keep-outs, clock corner
+if {$level eq "rcu_top"} {
+  set die_width [micron [$die dx]]
+  set die_height [micron [$die dy]]
+  set aspect [expr {$die_width / $die_height}]
+  verdict [expr {abs($aspect - 1.3) <= 0.05 && abs($die_width - 320) <= 16 && abs($die_height - 245) <= 12}] outline:aspect \
+    [format "%.2f x %.2f um, %.3f:1, about 320 x 245 and 1.3:1 specified" $die_width $die_height $aspect]
+
+  set tiles {}
+  set srams {}
+  foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+      rcu_tile { lappend tiles $inst }
+      fakeram_256x64 { lappend srams $inst }
+    }
+  }
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+
+  # tiles: u_tile0..3 north in MX, u_tile4..7 south in R0, west to east, channels at most 12 um
+  set misplaced {}
+  set channels {}
+  set widest_channel 0.0
+  foreach row {north south} first {0 4} orient {MX R0} {
+    set previous ""
+    for {set index $first} {$index < $first + 4} {incr index} {
+      set tile [$block findInst u_tile$index]
+      if {$tile eq "NULL"} {
+        lappend misplaced "u_tile$index:missing"
+        continue
+      }
+      set box [$tile getBBox]
+      set north [expr {[$box yMin] > $middle}]
+      if {[$tile getOrient] ne $orient || $north != ($row eq "north")} {
+        lappend misplaced "u_tile$index:[$tile getOrient]:$row"
+      }
+      if {$previous ne ""} {
+        set gap [micron [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
+        lappend channels [format %.2f $gap]
+        if {$gap > $widest_channel} {
+          set widest_channel $gap
+        }
+        if {$gap < 0} {
+          lappend misplaced "u_tile$index:west_of_u_tile[expr {$index - 1}]"
+        }
+      }
+      set previous $tile
+    }
+  }
+  verdict [expr {[llength $tiles] == 8 && ![llength $misplaced]}] macros:tiles "[llength $tiles] tiles, misplaced: $misplaced"
+  verdict [expr {[llength $channels] == 6 && $widest_channel <= 12.0}] outline:channels "channels $channels um, at most 12"
+
+  # srams: back-to-back pairs with their pin edges (west in R0) facing away from the partner, A west and B east
+  set wrong {}
+  foreach sram $srams {
+    set name [$sram getName]
+    set box [$sram getBBox]
+    if {![regexp {u_sram_([ab])([01])_(lo|hi)} $name -> operand panel half]} {
+      lappend wrong "$name:unnamed"
+      continue
+    }
+    set west [expr {[$box xMax] <= $centre}]
+    if {$west != ($operand eq "a")} {
+      lappend wrong "$name:side"
+    }
+    set partner [$block findInst [string map [list _$half [expr {$half eq "lo" ? "_hi" : "_lo"}]] $name]]
+    if {$partner eq "NULL"} {
+      lappend wrong "$name:no_partner"
+      continue
+    }
+    set pin_west [expr {[$sram getOrient] in {R0 MX}}]
+    set partner_east [expr {[[$partner getBBox] xMin] >= [$box xMax]}]
+    set back_gap [micron [expr {$partner_east ? [[$partner getBBox] xMin] - [$box xMax] : [$box xMin] - [[$partner getBBox] xMax]}]]
+    if {$pin_west != $partner_east || $back_gap > 1.0 || [[$partner getBBox] yMin] != [$box yMin]} {
+      lappend wrong "$name:[$sram getOrient]"
+    }
+    if {[$box yMin] < [[[$block findInst u_tile4] getBBox] yMax] || [$box yMax] > [[[$block findInst u_tile0] getBBox] yMin]} {
+      lappend wrong "$name:outside_band"
+    }
+  }
+  verdict [expr {[llength $srams] == 8 && ![llength $wrong]}] macros:srams "[llength $srams] SRAMs, wrong: [lrange $wrong 0 4]"
+
+  # no cell inside a macro's keep-out
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach macro [concat $tiles $srams] {
+      set halo [expr {round(([[$macro getMaster] getName] eq "rcu_tile" ? $tile_halo : $sram_halo) * $dbu) - 1}]
+      set keep [$macro getBBox]
+      if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
+          && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+        lappend intruders "[$inst getName]@[$macro getName]"
+      }
+    }
+  }
+  verdict [expr {![llength $intruders]}] macros:keepouts "[llength $intruders] cells in a keep-out ($tile_halo um at tiles, $sram_halo at SRAMs) [lrange $intruders 0 2]"
+
+  set clock [$block findBTerm clk]
+  set clock_box [lindex [[lindex [$clock getBPins] 0] getBoxes] 0]
+  verdict [expr {[micron [$clock_box xMin]] <= 0.5 && [micron [$clock_box yMax]] <= 5.0}] pins:clock_corner \
+    [format "clk at (%.2f, %.2f) um, southwest corner within 5 um" [micron [$clock_box xMin]] [micron [$clock_box yMin]]]
+}
 
 # pin sides and layers
 set wrong_side {}
@@ -119,7 +286,7 @@ foreach bterm [$block getBTerms] {
       if {[$box yMin] <= [$die yMin]} { lappend sides bottom }
       if {[$box xMin] <= [$die xMin]} { lappend sides left }
       if {[$box xMax] >= [$die xMax]} { lappend sides right }
-      if {$pin_edge ni $sides} {
+      if {[pin_side [$bterm getName]] ni $sides} {
         lappend wrong_side "[$bterm getName]:[join $sides /]"
       }
       if {[layer_level [[$box getTechLayer] getName]] > [layer_level $top_layer]} {
@@ -128,7 +295,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict [expr {![llength $wrong_side]}] pins:side "$pins signal pins, [llength $wrong_side] off the $pin_edge edge [lrange $wrong_side 0 4]"
+verdict [expr {![llength $wrong_side]}] pins:side "$pins signal pins, [llength $wrong_side] off their edge [lrange $wrong_side 0 4]"
 verdict [expr {![llength $too_high]}] pins:layer "[llength $too_high] above $top_layer [lrange $too_high 0 4]"
 
 # routing layers
@@ -176,13 +343,18 @@ foreach inst [$block getInsts] {
 }
 set lengths {}
 set broken {}
+set synchronizer_ends {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  if {$level eq "rcu_top" && $index < $first_top_chain} {
     continue
   }
   set net [$bterm getNet]
   set length 0
   set reached ""
+  set last_flop ""
   while {$length <= [dict size $scan_flops]} {
     lassign [next_scan_stop $net] kind object
     if {$kind eq "port"} {
@@ -193,10 +365,14 @@ foreach bterm [$block getBTerms] {
       break
     }
     dict incr scan_flops [$object getName]
+    set last_flop [$object getName]
     incr length
     set net [[$object findITerm QN] getNet]
   }
   lappend lengths $length
+  if {[string match *sync_stage1* $last_flop]} {
+    lappend synchronizer_ends "$index:$last_flop"
+  }
   if {$reached ne "scan_out\[$index\]"} {
     lappend broken "scan_in\[$index\]->[expr {$reached eq {} ? {open} : $reached}]"
   }
@@ -210,7 +386,52 @@ dict for {name count} $scan_flops {
 set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 verdict [expr {[llength $lengths] > 0 && ![llength $broken]}] scan:stitched "[llength $lengths] chains, broken: [lrange $broken 0 4]"
 verdict [expr {$longest <= $chain_limit && $longest > 0}] scan:length "lengths $lengths, at most $chain_limit"
+verdict [expr {![llength $synchronizer_ends]}] scan:ends "[llength $synchronizer_ends] chains end on a synchronizer's first stage $synchronizer_ends"
 verdict [expr {$unchained == 0 && $repeated == 0}] scan:coverage "[dict size $scan_flops] scan flops, $unchained on no chain, $repeated on several"
+
+# tile chains through the top, buffers and inverters that repair added aside:
+# scan_in[6t+c] to u_tile<t>/scan_in[c], u_tile<t>/scan_out[c] to scan_out[6t+c]
+proc reached_pins {net} {
+  set pins {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend further [[$inst findITerm Y] getNet]
+        } else {
+          lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set nets $further
+  }
+  return $pins
+}
+
+if {$level eq "rcu_top"} {
+  set detached {}
+  for {set index 0} {$index < $first_top_chain} {incr index} {
+    set tile u_tile[expr {$index / $tile_chains}]
+    set chain [expr {$index % $tile_chains}]
+    set input [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set output [[$block findInst $tile] findITerm "scan_out\[$chain\]"]
+    if {$input eq "NULL" || [$output getNet] eq "NULL"
+        || "$tile/scan_in\[$chain\]" ni [reached_pins $input]
+        || "scan_out\[$index\]" ni [reached_pins [$output getNet]]} {
+      lappend detached $index
+    }
+  }
+  verdict [expr {![llength $detached]}] scan:tile_chains "$first_top_chain tile chains, [llength $detached] not through to their ports [lrange $detached 0 4]"
+}
 
 if {$failures} {
   puts "check_floorplan: $failures failed"
