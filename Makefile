@@ -50,7 +50,7 @@ terms4:
 
 # sign-off groups that need only the sources
 function:
-	cd $(ROOT) && signoff run signoff/rcu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) \
+	cd $(ROOT) && signoff run signoff/rcu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/ci_function
 
 ci-flow: rcu_tile-place rcu_top-synth
@@ -69,3 +69,15 @@ floorplan-check: rcu_tile-check
 
 clean:
 	rm -rf $(ROOT)/build/*
+
+# every level from a clean build, then the sign-off command; the top's clock tree, routing and the
+# project's flat checks are not in place yet, so its run is expected to fail on the missing layout
+signoff:
+	rm -rf $(ROOT)/build/flow $(ROOT)/build/signoff
+	$(MAKE) -C $(ROOT) rcu_tile-gds rcu_tile-views rcu_tile-image rcu_tile-check
+	$(MAKE) -C $(ROOT) rcu_top-place rcu_top-check
+	cd $(ROOT) && signoff run signoff/rcu_tile.toml -j $(SIGNOFF_THREADS) --out build/signoff/rcu_tile
+	cd $(ROOT) && signoff run signoff/rcu_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rcu_top
+
+# hand-off views built so far: the tile's GDS, abstract and Liberty per corner
+views: rcu_tile-gds rcu_tile-views
