@@ -72,6 +72,26 @@ router's count. A dash means the stage was not reached.
      - \-
      - 3,097
      - ``tile-placement.rst``
+   * - tile-cts
+     - rcu_tile
+     - clock tree
+     - +4.5
+     - 0
+     - +10.6
+     - \-
+     - \-
+     - 3,429
+     - ``tile-clock-tree.rst``
+   * - tile-groute
+     - rcu_tile
+     - global route
+     - -3.5
+     - -6.7
+     - +7.8
+     - 0
+     - \-
+     - \-
+     - ``tile-routing.rst``
    * - top-place
      - rcu_top
      - placement

@@ -14,3 +14,20 @@ set place_density 0.65
 # scan
 set scan_chains 6
 set scan_chain_limit 700
+
+# clock tree
+# the tile's own insertion is budgeted at 200 ps of the chip's 600 ps from the corner pin
+set cts_buffers BUFx12f_ASAP7_75t_L
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set clock_bottom_layer M4
+
+# timing repair
+set setup_margin 5
+set hold_margin 12
+
+# global routing
+set route_adjustment 0.25
+
+# fill
+# fillers only, since the decap cells carry M1 shapes that can land on wires routed before them
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,56 @@
+set route [expr {[info exists ::env(ROUTE)] ? $::env(ROUTE) : "global"}]
+set input_db [dict get {global 6_cts.odb detailed 7_groute.odb} $route]
+source $::env(PROJECT_ROOT)/flow/load.tcl
+set design $::env(DESIGN)
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/$design.flow.sdc
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
+set_dont_use *_ASAP7_75t_SL
+file mkdir $build_dir/reports
+
+proc report_stage {report} {
+  report_worst_slack -max > $report
+  report_worst_slack -min >> $report
+  report_tns -max >> $report
+  foreach corner $::corners {
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 5 >> $report
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 5 >> $report
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+if {$route eq "global"} {
+  set_global_routing_layer_adjustment M2-$top_layer $route_adjustment
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_stage $build_dir/reports/7_groute.pre_repair.txt
+
+  # repair against routed wires, then legalize and reroute what moved
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repair.rpt
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  report_stage $build_dir/reports/7_groute.timing.txt
+  report_design_area
+  write_db $build_dir/7_groute.odb
+} else {
+  detailed_route -output_drc $build_dir/reports/8_route_drc.rpt -output_maze $build_dir/reports/8_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+
+  # the kit has no antenna rules and no diode cell, so this only proves the count is zero
+  set antennas [check_antennas -report_file $build_dir/reports/8_antennas.rpt]
+  puts "antenna violations: $antennas"
+  if {$antennas > 0} {
+    error "antenna violations on a kit without diodes"
+  }
+  if {![design_is_routed]} {
+    error "unrouted nets"
+  }
+  write_db $build_dir/8_route.odb
+}
