@@ -10,7 +10,7 @@ include $(ROOT)/flow/flow.mk
   terms4 signoff views clean
 
 # continuous integration
-test: model cases-check function ci-flow early floorplan-check
+test: model cases-check function ci-flow early floorplan-check slvt-check four-state
 
 model:
 	cd $(ROOT) && $(PYTHON) -m pytest -q model
@@ -75,9 +75,26 @@ clean:
 signoff:
 	rm -rf $(ROOT)/build/flow $(ROOT)/build/signoff
 	$(MAKE) -C $(ROOT) rcu_tile-gds rcu_tile-views rcu_tile-image rcu_tile-check
-	$(MAKE) -C $(ROOT) rcu_top-place rcu_top-check
+	$(MAKE) -C $(ROOT) rcu_top-place rcu_top-check slvt-check four-state
 	cd $(ROOT) && signoff run signoff/rcu_tile.toml -j $(SIGNOFF_THREADS) --out build/signoff/rcu_tile
 	cd $(ROOT) && signoff run signoff/rcu_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rcu_top
 
 # hand-off views built so far: the tile's GDS, abstract and Liberty per corner
 views: rcu_tile-gds rcu_tile-views
+
+# SLVT share of the kit cells in each netlist, the placed tile written out of its database first.
+# openroad exits 0 after a failed read_db from standard input, so the old placed netlist is removed.
+CHECKS_DIR := $(ROOT)/build/checks
+.PHONY: slvt-check four-state
+slvt-check: rcu_tile-place rcu_top-synth
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/rcu_tile_place.v
+	cd $(ROOT) && printf 'read_db %s\nwrite_verilog %s\nexit\n' build/flow/rcu_tile/5_place.odb \
+	  $(CHECKS_DIR)/rcu_tile_place.v | openroad -no_init -threads 1 > $(CHECKS_DIR)/rcu_tile_place.log 2>&1
+	cd $(ROOT) && status=0; for netlist in $(rcu_tile_NETLIST) $(rcu_top_NETLIST) $(CHECKS_DIR)/rcu_tile_place.v; do \
+	  $(PYTHON) scripts/check_slvt.py $$netlist || status=1; done; exit $$status
+
+# no unknown control output after reset, on the RTL and on the synthesized top around RTL tiles
+four-state: rcu_top-synth
+	cd $(ROOT) && scripts/four_state.sh rtl
+	cd $(ROOT) && scripts/four_state.sh netlist

@@ -17,11 +17,37 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Run re
 
 ## Status
 
-The design is **not signed off**. TARGETS_STATUS
+The design is **not signed off**. The RTL, the reference model, the testbench and the placed design of both levels are in place. The
+testbench passes all nine runs, and continuous integration holds the sources to the sign-off command's
+function checks and both levels' constraints to its early checks. Both levels meet the placed timing
+goal at 943 ps. The tile's clock tree misses its insertion share and the top's first clock tree misses
+the flat insertion and skew targets; the tile's detailed routing had not finished when these figures
+were taken, and the top is not routed, so no level has a full sign-off run. Every miss stands in
+`signoff/pending` with its figure. RTL freeze has not been declared.
 
 ## Targets and measured results
 
-TARGETS_TABLE
+Figures from commit dcce781 unless the row says otherwise; the run records in `runs/` give the
+reports behind each.
+
+| Target (specification) | Limit | Measured | Source |
+|---|---|---|---|
+| Throughput | 32 products per term per cycle | 32.0 | bench, workload run, RTL (sign-off function checks in CI) |
+| Mismatch latency, no contention | at most 16 cycles | 10 (8 from the result word) | bench, all runs, RTL; not yet on the routed netlist |
+| Hold response | 1 cycle | 1 | bench, holds run, RTL; not yet on the routed netlist |
+| Setup at SS, 943 ps, OCV 5%, 28 ps | slack >= 0 | tile +9.7 ps placed, +4.5 ps after the tree, -3.5 ps at global route; top +0.7 ps placed | runs/tile-placement.rst, tile-clock-tree.rst, tile-routing.rst, top-placement.rst |
+| Hold at SS and FF | slack >= 0 | tile +10.6 ps after the tree (FF); top -11.0 ps placed, ideal clocks | runs/tile-clock-tree.rst, top-placement.rst |
+| Insertion from the corner pin | at most 600 ps | 735 ps (first top tree), tile's own 268 ps | runs/top-clock-tree.rst, tile-clock-tree.rst (missed) |
+| Skew, flat | at most 100 ps | 345 to 475 ps (first top tree), tile's own 88 ps | runs/top-clock-tree.rst (missed) |
+| SLVT share | at most 35% | 0% at both levels | flow reports, runs/tile-synthesis.rst |
+| Tile utilization | 58% | 58.4% placed | floorplan check, runs/tile-placement.rst |
+| Channels between tiles | at most 12 um | 6.46 and 6.50 um | floorplan check, runs/top-placement.rst |
+| Outline aspect | about 1.3 | 319.68 x 245.70 um, 1.301 | floorplan check |
+| Scan chains | at most 700 flops | tile 6 x 508/509; top 5 x 627/628 (clk) and 1 x 85 (apb_pclk) | floorplan check |
+| Static IR drop | 3% per rail (0.3% tile, 2.7% top) | not run | signoff/pending |
+| Coverage | 90% lines and branches | COVERAGE | sign-off coverage check in CI |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants check in CI |
+| Cells | tile about 24,000, top about 13,000 | tile 21,613, top about 19,700 | first synthesis; the specification corrects the top's planned size |
 
 ## Build and test
 
@@ -31,10 +57,11 @@ with pytest. Build output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration set: model tests, generated cases against the committed ones, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement of `rcu_tile` and synthesis of `rcu_top`, `signoff run --early` on both levels and the floorplan check |
+| `make test` | The continuous-integration set: model tests, generated cases against the committed ones, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement of `rcu_tile` and synthesis of `rcu_top`, `signoff run --early` on both levels, the floorplan check, the SLVT share and the four-state run |
 | `make model` | Tests of the reference model (`pytest model`) |
 | `make cases` | Regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | Builds the testbench with Verilator and runs the nine runs locally |
+| `make slvt-check`, `make four-state` | The SLVT share of each netlist against 35%, and a four-state Icarus run in which no control output is unknown or unreset after reset |
 | `make terms4` | The model's TERMS = 4 cases on a copy of the RTL with TERMS = 4 |
 | `make rcu_tile-place`, `make rcu_top-place` | The flow of one level to placement; each stage has its own target |
 | `make signoff` | Every level from a clean build to GDS, then the sign-off command and the project's own checks |
