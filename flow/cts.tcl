@@ -42,4 +42,6 @@ foreach corner $corners {
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report.timing.txt
 report_design_area
 
+# repair buffers join the supplies
+global_connect
 write_db $build_dir/6_cts.odb

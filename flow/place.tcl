@@ -26,4 +26,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# repair buffers join the supplies
+global_connect
 write_db $build_dir/5_place.odb

@@ -38,6 +38,8 @@ if {$route eq "global"} {
   estimate_parasitics -global_routing
   report_stage $build_dir/reports/7_groute.timing.txt
   report_design_area
+  # repair buffers join the supplies
+  global_connect
   write_db $build_dir/7_groute.odb
 } else {
   detailed_route -output_drc $build_dir/reports/8_route_drc.rpt -output_maze $build_dir/reports/8_maze.log \
@@ -52,5 +54,7 @@ if {$route eq "global"} {
   if {![design_is_routed]} {
     error "unrouted nets"
   }
+  # repair buffers join the supplies
+  global_connect
   write_db $build_dir/8_route.odb
 }

@@ -72,6 +72,16 @@ router's count. A dash means the stage was not reached.
      - \-
      - 3,097
      - ``tile-placement.rst``
+   * - tile-supply-pins
+     - rcu_tile
+     - placement (check)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``tile-supply-pins.rst``
    * - tile-cts
      - rcu_tile
      - clock tree

@@ -130,6 +130,25 @@ set placed_utilization [expr {100.0 * $cell_area / $core_area}]
 verdict [expr {$unplaced == 0}] placement:placed "$unplaced instances unplaced"
 verdict [expr {$taps > 0}] placement:taps "$taps tap cells"
 
+# supplies: every supply pin on its net, and each net in one piece with the grid
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {[llength $floating] == 0}] supply:pins "[llength $floating] supply pins on no net [lrange $floating 0 4]"
+foreach supply {VDD VSS} {
+  set grid_ok [expr {![catch {check_power_grid -net $supply} message]}]
+  verdict $grid_ok supply:$supply "check_power_grid -net $supply [expr {$grid_ok ? {} : $message}]"
+}
+
+# macros legal: inside the core, no overlap, on the manufacturing grid (check_placement covers them)
+set legal [expr {![catch {check_placement} message]}]
+verdict $legal placement:legal "check_placement [expr {$legal ? {} : $message}]"
+
 # every cell within the kit's 30 um of a tap in its own row
 set tap_reach 30.0
 set row_taps [dict create]
