@@ -4,7 +4,8 @@ rcu_tile clock tree
 
 The tile's tree was built by the stock builder with BUFx12f buffers and M5 wire parasitics, then the
 SDC was read again with the tree marked as built and setup and hold were repaired at both corners.
-RTL of commit 054ed43.
+The netlist is that of the tile's synthesis at 21:48, from the working tree of that time. The compare
+store changed after it (commits f0adbf4 and 054ed43), so this layout is behind the RTL.
 
 .. code-block:: text
 

@@ -33,6 +33,11 @@ come from ``set_routing_layers``.
      - running
      - 425 at 23:27
 
+The run ended with the session that had started it, in iteration 3, before it saved a database, so
+the iterations above left no routed tile. Detailed routing was started again from the same global
+route at 23:53 with 10 threads in place of 6 (so its result need not repeat the first run's
+markers).
+
 Detailed routing is the long pole: at 65% utilization nearly all wiring sits on M2 and M3 while M4
 and M5 carry 12 to 13%. The next pass should raise the adjustment on M2 or lower the placement
-density. The routed tile's slack, DRC count, GDS and views are recorded once the run ends.
+density. The routed tile's slack, DRC count, GDS and views are recorded once a run ends.

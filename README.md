@@ -27,7 +27,7 @@ were taken, and the top is not routed, so no level has a full sign-off run. Ever
 
 ## Targets and measured results
 
-Figures from commit dcce781 unless the row says otherwise; the run records in `runs/` give the
+Bench, coverage and mutant figures come from the continuous-integration run of commit 1505269 on a clean clone; flow figures from the runs each row names, on the RTL those records give; the run records in `runs/` give the
 reports behind each.
 
 | Target (specification) | Limit | Measured | Source |
@@ -45,7 +45,7 @@ reports behind each.
 | Outline aspect | about 1.3 | 319.68 x 245.70 um, 1.301 | floorplan check |
 | Scan chains | at most 700 flops | tile 6 x 508/509; top 5 x 627/628 (clk) and 1 x 85 (apb_pclk) | floorplan check |
 | Static IR drop | 3% per rail (0.3% tile, 2.7% top) | not run | signoff/pending |
-| Coverage | 90% lines and branches | COVERAGE | sign-off coverage check in CI |
+| Coverage | 90% lines and branches | 98.7% of lines, 99.0% of branches | sign-off coverage check in CI |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants check in CI |
 | Cells | tile about 24,000, top about 13,000 | tile 21,613, top about 19,700 | first synthesis; the specification corrects the top's planned size |
 
