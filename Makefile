@@ -10,7 +10,7 @@ include $(ROOT)/flow/flow.mk
   terms4 signoff views clean
 
 # continuous integration
-test: model cases-check function ci-flow early floorplan-check slvt-check four-state
+test: model cases-check terms4 function ci-flow early floorplan-check slvt-check four-state
 
 model:
 	cd $(ROOT) && $(PYTHON) -m pytest -q model

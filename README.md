@@ -57,7 +57,7 @@ with pytest. Build output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration set: model tests, generated cases against the committed ones, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement of `rcu_tile` and synthesis of `rcu_top`, `signoff run --early` on both levels, the floorplan check, the SLVT share and the four-state run |
+| `make test` | The continuous-integration set: model tests, generated cases against the committed ones, the TERMS = 4 runs, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement of `rcu_tile` and synthesis of `rcu_top`, `signoff run --early` on both levels, the floorplan check, the SLVT share and the four-state run |
 | `make model` | Tests of the reference model (`pytest model`) |
 | `make cases` | Regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | Builds the testbench with Verilator and runs the nine runs locally |
