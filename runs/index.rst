@@ -122,6 +122,16 @@ router's count. A dash means the stage was not reached.
      - \-
      - \-
      - ``top-clock-tree.rst``
+   * - top-cts-own
+     - rcu_top
+     - clock tree
+     - -23.2
+     - \-
+     - +6.0
+     - \-
+     - \-
+     - \-
+     - ``top-clock-tree.rst``
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases.
