@@ -17,18 +17,18 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Run re
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the testbench and the placed design of both levels are in place. The
-testbench passes all nine runs, and continuous integration holds the sources to the sign-off command's
-function checks and both levels' constraints to its early checks. Both levels meet the placed timing
-goal at 943 ps. The tile's clock tree misses its insertion share and the top's first clock tree misses
-the flat insertion and skew targets; the tile's detailed routing had not finished when these figures
-were taken, and the top is not routed, so no level has a full sign-off run. Every miss stands in
-`signoff/pending` with its figure. RTL freeze has not been declared.
+The design is **not signed off**. The RTL, the reference model, the testbench and the placed design
+of both levels are in place. The testbench passes all nine runs, and continuous integration holds the
+sources to the sign-off command's function checks and both levels' constraints to its early checks.
+Both levels meet the placed timing goal at 943 ps. The tile's clock tree misses its insertion share
+and the top's clock trees miss the flat insertion and skew targets. The tile's detailed routing had
+not finished when these figures were taken and the top is not routed, so no level has a full sign-off
+run. Every miss stands in `signoff/pending` with its figure. RTL freeze has not been declared.
 
 ## Targets and measured results
 
-Bench, coverage and mutant figures come from the continuous-integration run of commit 1505269 on a clean clone; flow figures from the runs each row names, on the RTL those records give; the run records in `runs/` give the
-reports behind each.
+Bench, coverage and mutant figures come from the continuous-integration run of commit 23de6cc on a
+clean clone. Flow figures come from the runs that each row names, on the RTL that their records give.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,8 +37,8 @@ reports behind each.
 | Hold response | 1 cycle | 1 | bench, holds run, RTL; not yet on the routed netlist |
 | Setup at SS, 943 ps, OCV 5%, 28 ps | slack >= 0 | tile +9.7 ps placed, +4.5 ps after the tree, -3.5 ps at global route; top +0.7 ps placed | runs/tile-placement.rst, tile-clock-tree.rst, tile-routing.rst, top-placement.rst |
 | Hold at SS and FF | slack >= 0 | tile +10.6 ps after the tree (FF); top -11.0 ps placed, ideal clocks | runs/tile-clock-tree.rst, top-placement.rst |
-| Insertion from the corner pin | at most 600 ps | 735 ps (first top tree), tile's own 268 ps | runs/top-clock-tree.rst, tile-clock-tree.rst (missed) |
-| Skew, flat | at most 100 ps | 345 to 475 ps (first top tree), tile's own 88 ps | runs/top-clock-tree.rst (missed) |
+| Insertion from the corner pin | at most 600 ps | 735 ps (the top's own tree), tile's own 268 ps | runs/top-clock-tree.rst, tile-clock-tree.rst (missed) |
+| Skew, flat | at most 100 ps | 345 to 475 ps (the top's own tree), tile's own 88 ps | runs/top-clock-tree.rst (missed) |
 | SLVT share | at most 35% | 0% at both levels | flow reports, runs/tile-synthesis.rst |
 | Tile utilization | 58% | 58.4% placed | floorplan check, runs/tile-placement.rst |
 | Channels between tiles | at most 12 um | 6.46 and 6.50 um | floorplan check, runs/top-placement.rst |
