@@ -38,6 +38,10 @@ the iterations above left no routed tile. Detailed routing was started again fro
 route at 23:53 with 10 threads in place of 6 (so its result need not repeat the first run's
 markers).
 
+The second run, from the same global route with 10 threads, followed the first closely: 1,067
+markers after iteration 1 and 583 after iteration 2, at 00:58, when it was stopped in iteration 3 to
+land the work. Neither run saved a routed database.
+
 Detailed routing is the long pole: at 65% utilization nearly all wiring sits on M2 and M3 while M4
 and M5 carry 12 to 13%. The next pass should raise the adjustment on M2 or lower the placement
 density. The routed tile's slack, DRC count, GDS and views are recorded once a run ends.
