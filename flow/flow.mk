@@ -58,7 +58,8 @@ $(eval $(call flow_level,rcu_tile))
 
 # clock tree, routing, fill and stream
 define flow_finish
-$$($(1)_BUILD)/6_cts.odb: $$($(1)_BUILD)/5_place.odb $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/constraints/$(1).sdc
+$$($(1)_BUILD)/6_cts.odb: $$($(1)_BUILD)/5_place.odb $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/cts_repair.tcl \
+  $(FLOW_ROOT)/constraints/$(1).sdc
 	$$(call flow_stage,$(1),flow/cts.tcl,6_cts)
 
 $$($(1)_BUILD)/7_groute.odb: $$($(1)_BUILD)/6_cts.odb $(FLOW_ROOT)/flow/route.tcl
@@ -146,7 +147,8 @@ rcu_top-report: $(rcu_top_BUILD)/reports/5_place.func.timing.txt
 rcu_top-check: $(rcu_top_BUILD)/5_place.odb
 	cd $(FLOW_ROOT) && $(rcu_top_ENV) LEVEL=rcu_top DB=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
-$(rcu_top_BUILD)/6_cts.odb: $(rcu_top_BUILD)/5_place.odb $(FLOW_ROOT)/flow/rcu_top/cts.tcl $(FLOW_ROOT)/constraints/rcu_top.sdc
+$(rcu_top_BUILD)/6_cts.odb: $(rcu_top_BUILD)/5_place.odb $(FLOW_ROOT)/flow/rcu_top/cts.tcl $(FLOW_ROOT)/flow/cts_repair.tcl \
+  $(FLOW_ROOT)/constraints/rcu_top.sdc
 	$(call flow_stage,rcu_top,flow/rcu_top/cts.tcl,6_cts,$(rcu_top_ENV))
 
 .PHONY: rcu_top-cts
