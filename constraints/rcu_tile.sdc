@@ -53,10 +53,14 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # In functional mode scan_en holds every flop on its functional input, so a scan_in transition reaches no
 # register and nothing outside samples scan_out; the bench toggles scan_in in every functional run to show it.
 # The ports keep their real budget in shift mode. The flow's own mode cuts only their setup, so shift hold is repaired.
-if {$mode eq "func"} {
+# The views for the top are written in functional mode but keep the scan ports' hold, as the flow's mode does:
+# with both cut, the top never saw the hold checks at the tiles' chain heads, and flat shift timing missed
+# them by 10 ps at FF where the top's scan ports drive them over a short path.
+set timing_view [expr {[info exists ::timing_model_view] && $::timing_model_view}]
+if {$mode eq "func" && !$timing_view} {
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
-} elseif {$mode eq "flow"} {
+} elseif {$mode eq "flow" || $timing_view} {
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
 }

@@ -38,6 +38,12 @@ if {$corner eq "slow"} {
 # the view's. Reconvergence credit and uncertainty stay out, since the top adds its own.
 sta::set_crpr_enabled 0
 set_clock_uncertainty 0 [all_clocks]
+# Each check is taken at its worst edge within the view's input limit (below): setup at the 100 ps
+# limit, hold at an ideal edge. Taken at an ideal edge for both, setup read 10 to 24 ps better through
+# the view than flat, where the top drives the inputs with edges up to that limit.
+set view_input_transition 100
+set_input_transition -max $view_input_transition [all_inputs -no_clocks]
+set_input_transition -min 0 [all_inputs -no_clocks]
 set margins {}
 foreach port [all_inputs -no_clocks] {
   foreach rise_fall {rise fall} {
@@ -67,8 +73,7 @@ set check ""
 set rise_fall ""
 set replaced 0
 set index 0
-# the top must drive every tile input with an edge close to what the tile was timed with
-set view_input_transition 100
+# the top must drive every tile input with an edge no slower than the setup checks were taken at
 set limited 0
 set limited_inputs {}
 foreach port [all_inputs -no_clocks] {

@@ -70,9 +70,11 @@ if {[llength $gates] == 0 || [llength $free_pins] == 0} {
   error "clk drives [llength $gates] clock gates and [llength $free_pins] other sinks"
 }
 
+# insert_buffer numbers cells and nets from one counter, so nets get a suffix of their own: a net
+# named like a cell cannot be read back from Verilog
 # each branch starts at a gate, or for the ungated registers at a buffer that stands in for one
 set free_gate [insert_buffer -buffer_cell $cts_free_gate -net $root_net -load_pins $free_pins \
-  -location [centre $free_insts] -buffer_name clock_free_gate -net_name clock_free]
+  -location [centre $free_insts] -buffer_name clock_free_gate -net_name clock_free_net]
 set branches [list $free_gate]
 set branch_insts [list [$block findInst [get_full_name $free_gate]]]
 set branch_inputs [list [get_pins -of_objects $free_gate -filter "direction == input"]]
@@ -111,13 +113,13 @@ set group_inputs {}
 set group_insts_all {}
 foreach key [dict keys $groups] {
   set buffer [insert_buffer -buffer_cell $cts_root_buffer -net $root_net -load_pins $group_pins($key) \
-    -location [centre $group_insts($key)] -buffer_name clock_group -net_name clock_group]
+    -location [centre $group_insts($key)] -buffer_name clock_group -net_name clock_group_net]
   set group_buffer($key) $buffer
   lappend group_inputs [get_pins -of_objects $buffer -filter "direction == input"]
   lappend group_insts_all [$block findInst [get_full_name $buffer]]
 }
 insert_buffer -buffer_cell $cts_root_buffer -net $root_net -load_pins $group_inputs \
-  -location [centre $group_insts_all] -buffer_name clock_root -net_name clock_root
+  -location [centre $group_insts_all] -buffer_name clock_root -net_name clock_root_net
 
 # balance branches at the slow corner by delay buffers ahead of a group or a gate
 # the target is the latest branch before any padding and stays fixed, so an overshoot never raises it.
@@ -127,7 +129,7 @@ proc delay_ahead {pin location} {
   global cts_delay_buffer
   set net [get_nets -of_objects $pin]
   insert_buffer -buffer_cell $cts_delay_buffer -net $net -load_pins [list $pin] -location $location \
-    -buffer_name clock_delay -net_name clock_delay
+    -buffer_name clock_delay -net_name clock_delay_net
 }
 proc branch_middles {} {
   global branches sinks middle

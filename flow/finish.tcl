@@ -7,17 +7,17 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# a net that shares its name with a cell cannot be read back from Verilog, and insert_buffer in the
-# clock tree names both from one counter
+# a net that shares its name with a cell cannot be read back from Verilog
 set block [ord::get_db_block]
-set renamed 0
+set clashes {}
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
+    lappend clashes [$net getName]
   }
 }
-puts "finish: $renamed nets renamed apart from cells"
+if {[llength $clashes]} {
+  error "[llength $clashes] nets share their name with a cell: [lrange $clashes 0 9]"
+}
 
 # the database and DEF are written ahead of extraction, which drops the router's patches
 write_db $build_dir/final.odb
