@@ -110,8 +110,8 @@ four-state-final:
 	cd $(ROOT) && scripts/four_state.sh final
 
 self-tests:
-	cd $(ROOT) && scripts/scan_shift.sh selftest
-	cd $(ROOT) && scripts/netlist_bench.sh selftest
+	cd $(ROOT) && status=0; scripts/scan_shift.sh selftest || status=1; scripts/netlist_bench.sh selftest || status=1; \
+	  scripts/flat_timing.sh selftest || status=1; exit $$status
 
 view-vs-flat:
 	cd $(ROOT) && status=0; scripts/view_vs_flat.sh || status=1; scripts/view_vs_flat.sh selftest || status=1; exit $$status

@@ -2,8 +2,57 @@
 set -u
 cd "$(dirname "$0")/.."
 root=$PWD
+action=${1:-run}
 
 export PROJECT_ROOT=$root
+
+# The chain-head note of functional mode is taken on two small netlists. Two chains whose heads only the
+# scan ports feed must pass with the heads noted, and must fail in shift mode. A register behind a scan
+# input, a register named like a scan port, an undriven scan input and a functional input fed from a scan
+# port must each fail, as must a setup and a hold miss behind a chain head.
+if [ "$action" = selftest ]; then
+  out=${FLAT_SELFTEST_OUT:-$root/build/checks/flat_timing_selftest}
+  rm -rf "$out"
+  mkdir -p "$out"
+  status=0
+  for session in chains_good:func chains_good:shift chains_bad:func; do
+    design=${session%:*}
+    run=$out/${design}_${session#*:}
+    FLAT_DESIGN=$design FLAT_MODE=${session#*:} FLAT_RUN_DIR=$run \
+      sta -no_init -no_splash -threads 1 -exit scripts/flat_selftest.tcl > "$run.log" 2>&1
+    echo "$design ${session#*:}:"
+    grep -E '^(SLACK|FAIL|NOTE|DONE) ' "$run.log"
+    if ! grep -q '^DONE ' "$run.log"; then
+      echo "SELFTEST FAIL: the $design ${session#*:} session stopped early ($run.log)"
+      grep -E '^Error|command not found' "$run.log" | head -3
+      status=1
+    fi
+  done
+
+  expect() {
+    local log=$out/$1.log pattern=$2
+    if ! grep -qE "$pattern" "$log"; then
+      echo "SELFTEST FAIL: no line matching '$pattern' in $log"
+      status=1
+    fi
+  }
+  expect chains_good_func '^DONE func typical 0 problems$'
+  expect chains_good_func '^NOTE func typical: 2 chain heads '
+  expect chains_good_shift '^DONE shift typical 1 problems$'
+  expect chains_good_shift '^FAIL shift typical: 2 unconstrained .*: head0/SI, head1/SI$'
+  expect chains_bad_func '^DONE func typical 3 problems$'
+  expect chains_bad_func '^FAIL func typical: 4 unconstrained .*: data/D, floating/SI, mixed/SI, named/SI$'
+  expect chains_bad_func '^NOTE func typical: 1 chain heads '
+  expect chains_bad_func '^FAIL func typical: setup WNS (-[0-9.]+) ps, TNS \1 ps$'
+  expect chains_bad_func '^FAIL func typical: hold WNS (-[0-9.]+) ps, TNS \1 ps$'
+  grep -qE '^next/SI .*VIOLATED' "$out/chains_bad_func/setup_endpoints.txt" 2>/dev/null \
+    || { echo "SELFTEST FAIL: the setup miss is not at next/SI"; status=1; }
+  grep -qE '^feeder/SI .*VIOLATED' "$out/chains_bad_func/hold_endpoints.txt" 2>/dev/null \
+    || { echo "SELFTEST FAIL: the hold miss is not at feeder/SI"; status=1; }
+  [ $status = 0 ] && echo "SELFTEST PASS: the chain heads are noted in functional mode only, and every other unconstrained endpoint and miss fails"
+  exit $status
+fi
+[ "$action" = run ] || { echo "usage: flat_timing.sh [run|selftest]"; exit 2; }
 
 # inputs, from the sign-off runs unless given
 export TILE_NETLIST=${TILE_NETLIST:-$root/build/signoff/rcu_tile/layout/final.v}

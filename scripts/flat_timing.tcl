@@ -7,14 +7,7 @@ set skew_limit $::env(FLAT_SKEW_PS)
 set problems {}
 file mkdir $out
 
-proc problem {text} {
-  lappend ::problems $text
-  puts "FAIL $::mode $::corner: $text"
-}
-
-proc ps {seconds} {
-  return [format %.1f [sta::time_sta_ui $seconds]]
-}
+source [file join $root scripts flat_endpoints.tcl]
 
 # cell libraries, as the flow reads them
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
@@ -181,15 +174,7 @@ if {[llength $partial]} {
   problem "[llength $partial] drivers are partly annotated (annotation.txt): [join [lrange $partial 0 4] {, }]"
 }
 
-# slack
-set setup_wns [sta::worst_slack_cmd max]
-set setup_tns [sta::total_negative_slack_cmd max]
-set hold_wns [sta::worst_slack_cmd min]
-set hold_tns [sta::total_negative_slack_cmd min]
-puts [format "SLACK %s %s setup WNS %s ps TNS %s ps hold WNS %s ps TNS %s ps" $mode $corner \
-  [ps $setup_wns] [ps $setup_tns] [ps $hold_wns] [ps $hold_tns]]
-if {$setup_wns < 0} { problem "setup WNS [ps $setup_wns] ps, TNS [ps $setup_tns] ps" }
-if {$hold_wns < 0} { problem "hold WNS [ps $hold_wns] ps, TNS [ps $hold_tns] ps" }
+judge_slack
 
 report_checks -path_delay max -group_path_count 20 -format end > $out/setup_endpoints.txt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew capacitance fanout} \
@@ -198,52 +183,7 @@ report_checks -path_delay min -group_path_count 20 -format end > $out/hold_endpo
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew capacitance fanout} \
   -digits 1 > $out/hold_paths.txt
 
-# unconstrained endpoints and unclocked registers
-# An endpoint that check_setup lists but that has a setup slack is bounded by a set_max_delay whose hold the SDC
-# cuts (the reset synchronizers' first stages), so it is listed apart and not counted.
-check_setup -verbose -unconstrained_endpoints -no_clock > $out/check_setup.txt
-set channel [open $out/check_setup.txt]
-set findings [split [read $channel] \n]
-close $channel
-# In functional mode the SDC cuts the scan ports, so a chain's first flop has no check at its scan input.
-proc scan_port_fed {pin} {
-  set starts [get_fanin -to $pin -startpoints_only -flat]
-  if {[llength $starts] == 0} {
-    return 0
-  }
-  foreach start $starts {
-    if {![string match scan_in* [get_full_name $start]]} {
-      return 0
-    }
-  }
-  return 1
-}
-set unconstrained {}
-set bounded {}
-set heads {}
-foreach line $findings {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Warning:*" $name]} continue
-  set pin [sta::find_pin $name]
-  set slack [expr {$pin eq "NULL" ? "INF" : [get_property $pin slack_max]}]
-  if {[string is double -strict $slack] && abs($slack) < 1e6} {
-    lappend bounded "$name ($slack ps)"
-  } elseif {$mode eq "func" && $pin ne "NULL" && [string match */SI $name]
-            && [scan_port_fed $pin]} {
-    lappend heads $name
-  } else {
-    lappend unconstrained $name
-  }
-}
-if {[llength $unconstrained]} {
-  problem "[llength $unconstrained] unconstrained endpoints or unclocked registers (check_setup.txt): [join [lrange $unconstrained 0 4] {, }]"
-}
-if {[llength $bounded]} {
-  puts "NOTE $mode $corner: setup only, hold cut by the SDC: [join $bounded {, }]"
-}
-if {[llength $heads]} {
-  puts "NOTE $mode $corner: [llength $heads] chain heads fed only from the scan ports, which the functional SDC cuts"
-}
+judge_unconstrained $out
 
 # flat clock report, latency midway between the early and late rising arrival at each pin
 proc latency {pin} {
