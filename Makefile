@@ -10,7 +10,7 @@ include $(ROOT)/flow/flow.mk
   terms4 signoff clean stamp-check
 
 # continuous integration
-test: stamp-check model cases-check terms4 function ci-flow early floorplan-check slvt-check four-state
+test: stamp-check model cases-check terms4 function ci-flow early floorplan-check slvt-check four-state flat-selftest
 
 model:
 	cd $(ROOT) && $(PYTHON) -m pytest -q model
@@ -75,11 +75,12 @@ floorplan-check: rcu_tile-check
 clean:
 	rm -rf $(ROOT)/build/*
 
-# every level from a clean build to GDS, the sign-off command at both levels, then the project's own
-# checks on the final netlists and the sign-off runs' parasitics; every step runs and the first failure
-# sets the exit status
+# every level to GDS, the sign-off command at both levels, then the project's own checks on the final
+# netlists and the sign-off runs' parasitics; every step runs and the first failure sets the exit status.
+# Stages follow the content of their inputs (make stamp-check), so from an empty build/ every stage runs,
+# and in a kept one only those whose inputs changed; sign-off and the own checks always run again.
 signoff:
-	rm -rf $(ROOT)/build/flow $(ROOT)/build/signoff $(ROOT)/build/checks
+	rm -rf $(ROOT)/build/signoff $(ROOT)/build/checks
 	$(MAKE) -C $(ROOT) rcu_tile-gds rcu_tile-views rcu_tile-image rcu_tile-check
 	$(MAKE) -C $(ROOT) rcu_top-gds rcu_top-image rcu_top-check rcu_top-clock-report
 	cd $(ROOT) && status=0; \
@@ -88,7 +89,7 @@ signoff:
 	  $(MAKE) -C $(ROOT) -k own-checks || status=1; exit $$status
 
 # the project's own checks after layout and sign-off
-.PHONY: own-checks flat-timing ir-sum slvt-final scan-shift netlist-bench four-state-final self-tests view-vs-flat
+.PHONY: own-checks flat-timing ir-sum slvt-final scan-shift netlist-bench four-state-final self-tests view-vs-flat flat-selftest
 own-checks: flat-timing ir-sum slvt-final scan-shift netlist-bench four-state-final self-tests view-vs-flat
 
 flat-timing:
@@ -112,6 +113,10 @@ four-state-final:
 self-tests:
 	cd $(ROOT) && status=0; scripts/scan_shift.sh selftest || status=1; scripts/netlist_bench.sh selftest || status=1; \
 	  scripts/flat_timing.sh selftest || status=1; exit $$status
+
+# the flat check's own judgement on small netlists, which needs no layout
+flat-selftest:
+	cd $(ROOT) && scripts/flat_timing.sh selftest
 
 view-vs-flat:
 	cd $(ROOT) && status=0; scripts/view_vs_flat.sh || status=1; scripts/view_vs_flat.sh selftest || status=1; exit $$status

@@ -77,7 +77,7 @@ with pytest. Build output goes to `build/`.
 | `make rcu_tile-place`, `make rcu_top-place` | The flow of one level to placement; each stage has its own target |
 | `make stamp-check` | The content stamps of the flow on a dummy flow of two stages, and three broken copies of them that must fail |
 | `make rcu_tile-gds`, `make rcu_top-gds` | Each level through clock tree, routing, the closing stage (`flow/eco.tcl`), fill and GDS |
-| `make signoff` | Every level from a clean build to GDS, then the sign-off command at both levels and the project's own checks (`make own-checks`: flat timing, IR sum, SLVT share, scan shift, testbench and four-state runs on the final netlists, and the self-tests of the gate-level scripts) |
+| `make signoff` | Every level to GDS (stages whose inputs kept their content are not redone; from an empty `build/` all run), then the sign-off command at both levels and the project's own checks (`make own-checks`: flat timing, IR sum, SLVT share, scan shift, testbench and four-state runs on the final netlists, and the self-tests of the gate-level scripts) |
 | `make handoff` | GDS, abstract, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 
 `make test` is the test command; `.ci/run` installs pytest and calls it.
