@@ -116,18 +116,15 @@ self-tests:
 view-vs-flat:
 	cd $(ROOT) && status=0; scripts/view_vs_flat.sh || status=1; scripts/view_vs_flat.sh selftest || status=1; exit $$status
 
-# hand-off views of both levels: GDS, abstract, Liberty per corner, netlist, SPEF and SDC
-HANDOFF_DIR := $(ROOT)/build/handoff
+# hand-off views of both levels with their manifest, from the final results only, so that no
+# stage of the flow runs again; HANDOFF_BUILD names another build folder
+HANDOFF_BUILD ?= $(ROOT)/build
+HANDOFF_DIR ?= $(ROOT)/build/handoff
 .PHONY: views handoff
 views: rcu_tile-gds rcu_tile-views rcu_top-gds rcu_top-views
 
-handoff: views
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/rcu_tile $(HANDOFF_DIR)/rcu_top
-	for level in rcu_tile rcu_top; do \
-	  cp $(ROOT)/build/flow/$$level/final.gds $(ROOT)/build/flow/$$level/final.v $(ROOT)/build/flow/$$level/final.spef \
-	    $(ROOT)/build/flow/$$level/views/*.lef $(ROOT)/build/flow/$$level/views/*.lib $(ROOT)/constraints/$$level.sdc \
-	    $(ROOT)/constraints/$$level.func.sdc $(ROOT)/constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
-	done
+handoff:
+	cd $(ROOT) && HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) scripts/handoff.sh
 
 # SLVT share of the kit cells in each netlist, the placed tile written out of its database first.
 # openroad exits 0 after a failed read_db from standard input, so the old placed netlist is removed.

@@ -134,24 +134,56 @@ Figures that rest on the abstract SRAM model are estimates.
 Hand-off views
 ==============
 
+Both levels are handed over as the views below. ``make handoff`` takes them from the final build
+results into ``build/handoff/``, which is never committed, and runs no stage of the flow. The
+results must therefore be complete beforehand, from ``make signoff`` followed by
+``make rcu_top-views``, because the sign-off target writes the tile's views but not the top's.
+Another build folder can be named with ``HANDOFF_BUILD``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 16 52 32
 
    * - View
      - Contents
+     - Corners and modes
    * - GDS
-     - ``rcu_top`` with the eight tiles, and ``rcu_tile`` alone
+     - ``rcu_tile`` alone, and ``rcu_top`` with the tile's layout merged in and the SRAMs as empty
+       cells
+     - \-
    * - LEF
-     - Abstracts of ``rcu_top`` and ``rcu_tile``
+     - Abstract of each level
+     - \-
    * - Liberty
-     - Timing models of ``rcu_top`` and ``rcu_tile`` at the slow, typical and fast corners, each
-       written in a session with one corner
+     - Timing model of each level, written in a session with one corner
+     - tile SS, TT and FF, top SS and FF
+   * - insertion
+     - Range of the late clock arrival at the level's registers, written with its Liberty
+     - as the Liberty
    * - netlist
-     - Verilog of both levels after routing, with the scan chains
+     - ``<level>.v`` without fill and tap cells, ``<level>_physical.v`` with them
+     - \-
    * - SPEF
-     - Parasitics of both levels at each corner
+     - Extraction of the sign-off run of each level
+     - SS, TT and FF
    * - SDC
-     - Constraints of both levels for the func and shift modes
+     - Effective constraints of each level
+     - func and shift at SS, TT and FF
 
-The Makefile builds every view from a clean checkout with the installed tools.
+The constraint files of the project source a common file and the sign-off helper, which places
+every port budget at the register nearest the mean clock arrival. The hand-off carries instead the
+constraints that result, written by OpenROAD after it has read the level's final database with the
+sign-off parasitics of one corner, as each sign-off timing session does. The reference register can
+therefore differ between corners. The session reads the sign-off run's own copies of the kit
+libraries where it keeps them. With the kit's copies, OpenSTA passes no clock edge through an ICG
+held enabled, so in shift mode the registers behind the clock gates would drop out of the mean
+arrival and the budgets would move to another register. Every file begins with
+``set_units -time ps -capacitance fF``, since its values are in the units of the ASAP7 libraries.
+The kit has one set of RC rules, so the three SPEF files of a level hold the same extraction.
+
+``build/handoff/MANIFEST.tsv`` lists every file with its level, kind, corner, mode, SHA-256, the
+commit checked out when the hand-off was written, whether tracked files differed from that commit
+(``dirty``), and the build file or constraint file it came from. The build results carry no commit
+of their own, so the hand-off must be written from the checkout that built them. The command fails,
+and writes no manifest, when any expected file is missing or empty, or when the layout that a
+sign-off run extracted differs from the level's final database. A corner is never skipped.

@@ -78,7 +78,7 @@ with pytest. Build output goes to `build/`.
 | `make stamp-check` | The content stamps of the flow on a dummy flow of two stages, and three broken copies of them that must fail |
 | `make rcu_tile-gds`, `make rcu_top-gds` | Each level through clock tree, routing, the closing stage (`flow/eco.tcl`), fill and GDS |
 | `make signoff` | Every level from a clean build to GDS, then the sign-off command at both levels and the project's own checks (`make own-checks`: flat timing, IR sum, SLVT share, scan shift, testbench and four-state runs on the final netlists, and the self-tests of the gate-level scripts) |
-| `make handoff` | GDS, abstract, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, abstract, Liberty per corner, netlists, sign-off SPEF per corner and effective SDC per mode and corner of both levels in `build/handoff/`, from the final results of `make signoff` and `make rcu_top-views`, with `MANIFEST.tsv` (doc/integration.rst, Hand-off views) |
 
 `make test` is the test command; `.ci/run` installs pytest and calls it.
 
