@@ -185,5 +185,7 @@ The kit has one set of RC rules, so the three SPEF files of a level hold the sam
 commit checked out when the hand-off was written, whether tracked files differed from that commit
 (``dirty``), and the build file or constraint file it came from. The build results carry no commit
 of their own, so the hand-off must be written from the checkout that built them. The command fails,
-and writes no manifest, when any expected file is missing or empty, or when the layout that a
-sign-off run extracted differs from the level's final database. A corner is never skipped.
+and writes no manifest, when any expected file is missing or empty, when the layout that a
+sign-off run extracted differs from the level's final database, or when the die or a signal pin of
+a level's abstract differs from its final layout. The views of a level are written together, so the
+abstract stands for its Liberty and insertion files in that comparison. A corner is never skipped.

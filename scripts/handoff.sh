@@ -93,7 +93,8 @@ for entry in "${copies[@]}"; do
   fields[$name]="$level|$kind|$corner|$mode|${source#"$build"/}"
 done
 
-# effective SDC per mode and corner, and the netlist without physical cells with the first of them
+# effective SDC per mode and corner; the first session of a level also checks its abstract against
+# the final layout and writes the netlist without physical cells
 for level in rcu_tile rcu_top; do
   for corner in $corners; do
     for mode in $modes; do
@@ -110,10 +111,10 @@ for level in rcu_tile rcu_top; do
       env HANDOFF_PROCESS="${process[$corner]}" HANDOFF_LIBERTY="$build/signoff/$level/liberty" HANDOFF_VIEWS="$views" \
         HANDOFF_DB="$build/flow/$level/final.odb" HANDOFF_SPEF="$build/signoff/$level/parasitics/${process[$corner]}.spef" \
         HANDOFF_SDC="$root/constraints/$level.$mode.sdc" HANDOFF_SDC_OUT="$out/$name" \
-        ${netlist:+HANDOFF_NETLIST="$netlist"} \
+        ${netlist:+HANDOFF_NETLIST="$netlist" HANDOFF_LEF="$build/flow/$level/views/$level.lef"} \
         openroad -no_init -threads "$threads" -exit scripts/handoff.tcl > "$log" 2>&1
       if ! grep -q '^HANDOFF SESSION DONE' "$log" || [ ! -s "$out/$name" ]; then
-        grep -E '^(Error|\[ERROR)' "$log" | head -5
+        grep -E '^(Error|\[ERROR)' "$log" | head -5 | cut -c1-400
         fail "the session for $name stopped early, see $log"
       fi
       echo "$name written"

@@ -30,6 +30,52 @@ foreach view $::env(HANDOFF_VIEWS) {
 }
 read_db $::env(HANDOFF_DB)
 
+# The abstract is written in a session of its own, which a later layout does not redo by itself, so
+# its die and signal pins are compared with the final layout's before anything is written.
+if {[info exists ::env(HANDOFF_LEF)]} {
+  set block [ord::get_db_block]
+  set design [$block getName]
+  read_lef -library $::env(HANDOFF_LEF)
+  set master [[ord::get_db] findMaster $design]
+  if {$master eq "NULL"} {
+    error "$::env(HANDOFF_LEF) holds no macro $design"
+  }
+  set die [$block getDieArea]
+  set problems {}
+  if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+    lappend problems "size [$master getWidth] by [$master getHeight] against the die's [$die dx] by [$die dy]"
+  }
+  set moved 0
+  set checked 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set mterm [$master findMTerm [$bterm getName]]
+    if {$mterm eq "NULL"} {
+      lappend problems "no pin [$bterm getName]"
+      continue
+    }
+    incr checked
+    set placed [$bterm getBBox]
+    set drawn [$mterm getBBox]
+    if {[$placed xMin] - [$die xMin] != [$drawn xMin] || [$placed yMin] - [$die yMin] != [$drawn yMin] ||
+        [$placed xMax] - [$die xMin] != [$drawn xMax] || [$placed yMax] - [$die yMin] != [$drawn yMax]} {
+      if {[incr moved] <= 3} {
+        lappend problems "[$bterm getName] at ([$drawn xMin] [$drawn yMin]) against ([$placed xMin] [$placed yMin])"
+      }
+    }
+  }
+  if {$moved} {
+    lappend problems "$moved of $checked signal pins elsewhere than in the layout"
+  } elseif {$checked == 0} {
+    lappend problems "no signal pin compared"
+  }
+  if {[llength $problems]} {
+    error "the abstract does not match the final layout, so the level's views are from an earlier one:\
+      [join $problems {; }]"
+  }
+  puts "abstract: die and $checked signal pins as in the final layout"
+}
+
 # netlist without fill, tap and decap cells
 if {[info exists ::env(HANDOFF_NETLIST)]} {
   set physical {}
