@@ -82,7 +82,7 @@ clean:
 signoff:
 	rm -rf $(ROOT)/build/signoff $(ROOT)/build/checks
 	$(MAKE) -C $(ROOT) rcu_tile-gds rcu_tile-views rcu_tile-image rcu_tile-check
-	$(MAKE) -C $(ROOT) rcu_top-gds rcu_top-image rcu_top-check rcu_top-clock-report
+	$(MAKE) -C $(ROOT) rcu_top-gds rcu_top-views rcu_top-image rcu_top-check rcu_top-clock-report
 	cd $(ROOT) && status=0; \
 	  signoff run signoff/rcu_tile.toml -j $(SIGNOFF_THREADS) --out build/signoff/rcu_tile || status=1; \
 	  signoff run signoff/rcu_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rcu_top || status=1; \

@@ -45,12 +45,17 @@ set view_input_transition 100
 set_input_transition -max $view_input_transition [all_inputs -no_clocks]
 set_input_transition -min 0 [all_inputs -no_clocks]
 set margins {}
+set bounded {}
 foreach port [all_inputs -no_clocks] {
   foreach rise_fall {rise fall} {
     foreach {side check} {max setup min hold} {
       set ends [find_timing_paths -${rise_fall}_from $port -path_delay $side \
         -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint]
       foreach end $ends {
+        if {[$end is_path_delay]} {
+          # an input bounded by set_max_delay alone (an asynchronous reset) keeps the model's own value
+          dict set bounded [list [get_full_name $port] $check $rise_fall] 1
+        }
         if {![$end is_check]} continue
         set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
         set clock [$end target_clk_delay]
@@ -97,6 +102,10 @@ foreach line $lines {
   } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> rise_fall]} {
   } elseif {$check ne "" && [regexp {^(\s*values\(")(-?[0-9.]+)("\);)$} $line -> head value tail]} {
     set key [list $pin $check $rise_fall]
+    if {![dict exists $margins $key] && [dict exists $bounded $key]} {
+      incr index
+      continue
+    }
     if {![dict exists $margins $key]} {
       error "no $check path from $pin ($rise_fall) for the view's value $value"
     }

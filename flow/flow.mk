@@ -151,7 +151,8 @@ rcu_top_KIT := $(FLOW_ORFS)/platforms/asap7
 rcu_top_ENV := \
   EXTRA_LEFS="$(rcu_top_KIT)/lef/fakeram_256x64.lef $(rcu_tile_BUILD)/views/rcu_tile.lef" \
   EXTRA_LIBS="slow $(rcu_top_KIT)/lib/NLDM/fakeram_256x64.lib fast $(rcu_top_KIT)/lib/NLDM/fakeram_256x64.lib \
-    slow $(rcu_tile_BUILD)/views/rcu_tile_slow.lib fast $(rcu_tile_BUILD)/views/rcu_tile_fast.lib"
+    typical $(rcu_top_KIT)/lib/NLDM/fakeram_256x64.lib slow $(rcu_tile_BUILD)/views/rcu_tile_slow.lib \
+    fast $(rcu_tile_BUILD)/views/rcu_tile_fast.lib typical $(rcu_tile_BUILD)/views/rcu_tile_typical.lib"
 
 $(rcu_top_BUILD)/2_floorplan.odb: $(call content,$(rcu_top_NETLIST) $(rcu_top_COMMON) $(FLOW_ROOT)/flow/rcu_top/floorplan.tcl \
   $(FLOW_ROOT)/flow/rcu_top/pins.tcl $(FLOW_ROOT)/constraints/rcu_top.sdc)
@@ -220,7 +221,8 @@ rcu_top-clock-report: $(rcu_top_BUILD)/reports/6_cts.latency.txt
 # the top's own views for the chip that places it, from the routed top, one corner a session
 $(rcu_top_BUILD)/views/rcu_top.lef: $(call content,$(rcu_top_BUILD)/final.odb $(rcu_top_COMMON) $(FLOW_ROOT)/flow/abstract.tcl)
 	$(call stage,$(call flow_stage,rcu_top,flow/abstract.tcl,11_views_slow,$(rcu_top_ENV) CORNERS=slow VIEW_DB=final.odb) && \
-	  $(call flow_stage,rcu_top,flow/abstract.tcl,11_views_fast,$(rcu_top_ENV) CORNERS=fast VIEW_DB=final.odb))
+	  $(call flow_stage,rcu_top,flow/abstract.tcl,11_views_fast,$(rcu_top_ENV) CORNERS=fast VIEW_DB=final.odb) && \
+	  $(call flow_stage,rcu_top,flow/abstract.tcl,11_views_typical,$(rcu_top_ENV) CORNERS=typical VIEW_DB=final.odb))
 
 .PHONY: rcu_top-views
 rcu_top-views: $(rcu_top_BUILD)/views/rcu_top.lef
