@@ -136,9 +136,8 @@ Hand-off views
 
 Both levels are handed over as the views below. ``make handoff`` takes them from the final build
 results into ``build/handoff/``, which is never committed, and runs no stage of the flow. The
-results must therefore be complete beforehand, from ``make signoff`` followed by
-``make rcu_top-views``, because the sign-off target writes the tile's views but not the top's.
-Another build folder can be named with ``HANDOFF_BUILD``.
+results must therefore be complete beforehand, from ``make signoff``, which writes the views of
+both levels. Another build folder can be named with ``HANDOFF_BUILD``.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +155,7 @@ Another build folder can be named with ``HANDOFF_BUILD``.
      - \-
    * - Liberty
      - Timing model of each level, written in a session with one corner
-     - tile SS, TT and FF, top SS and FF
+     - SS, TT and FF
    * - insertion
      - Range of the late clock arrival at the level's registers, written with its Liberty
      - as the Liberty

@@ -28,8 +28,7 @@ rm -rf "$out"
 declare -A process=([slow]=SS [typical]=TT [fast]=FF)
 corners="slow typical fast"
 modes="func shift"
-# the top's views are written at SS and FF only, as flow/flow.mk does
-declare -A view_corners=([rcu_tile]="slow typical fast" [rcu_top]="slow fast")
+declare -A view_corners=([rcu_tile]="slow typical fast" [rcu_top]="slow typical fast")
 
 # files taken as they are: source, place in the hand-off, level, kind, corner, mode
 copies=()
