@@ -1,10 +1,12 @@
 set input_db 8_route.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
+set design $::env(DESIGN)
 
 # flavour swaps found on extracted wires, made on the routed database as read, since extraction drops
 # the router's patches
 set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set channel [open $build_dir/reports/8_eco.swaps.txt]
 set count 0
 foreach line [split [read $channel] \n] {
@@ -25,8 +27,136 @@ foreach line [split [read $channel] \n] {
 close $channel
 puts "eco: $count cells swapped"
 
+# Hold on extracted wires in the flow's mode, which keeps the functional paths and the scan paths
+# (scan_en free, scan ports' hold kept), so one pass covers both sign-off modes. The wires are the
+# swap analysis's extraction, read back rather than extracted again, so the database stays as routed.
 set ::clock_tree_built 1
-read_sdc $project_root/constraints/$::env(DESIGN).func.sdc
+read_sdc $project_root/constraints/$design.flow.sdc
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/8_eco.spef
+}
+set report $build_dir/reports/8_eco_hold
+report_worst_slack -min > $report.before.txt
+report_worst_slack -max >> $report.before.txt
+
+# Delay cells go in where a hold path leaves the setup paths that share its endpoint: at the input
+# pin of the path with the most setup slack, so that a register whose enable is setup-critical and
+# whose data is hold-critical gets its delay on the data side only. A pin qualifies when its setup
+# slack stays above eco_setup_keep after the cells' delay at the slow corner. The target covers the
+# 0.9 ps by which sign-off read the top's hold below this stage's own figure in the second pass.
+set eco_hold_target 3.0
+set eco_delay_cell BUFx2_ASAP7_75t_R
+set eco_delay_fast 8.0
+set eco_delay_slow 22.0
+set eco_setup_keep 10.0
+set repairs {}
+set unrepaired {}
+# the paths are read out first, since a later pin query runs a new search that frees them
+set paths {}
+foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $eco_hold_target] {
+  set pins {}
+  foreach point [get_property $end points] {
+    lappend pins [get_full_name [get_property $point pin]]
+  }
+  lappend paths [list [sta::time_sta_ui [$end slack]] $pins]
+}
+foreach path $paths {
+  lassign $path slack pins
+  set endpoint [lindex $pins end]
+  set cells [expr {int(ceil(($eco_hold_target - $slack) / $eco_delay_fast))}]
+  set best ""
+  set best_setup -1e9
+  # the start point (a register's clock pin or a port) is never delayed
+  foreach name [lrange $pins 1 end] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_ports -quiet [get_full_name $net]] ne ""} {
+      # the ports' own buffers stay alone on their nets
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup eq "INF"} {
+      set setup 1e6
+    }
+    if {$setup > $best_setup} {
+      set best $name
+      set best_setup $setup
+    }
+  }
+  if {$best eq "" || $best_setup - $cells * $eco_delay_slow < $eco_setup_keep} {
+    lappend unrepaired [list $endpoint $slack $best_setup]
+    continue
+  }
+  if {![dict exists $repairs $best] || [dict get $repairs $best] < $cells} {
+    dict set repairs $best $cells
+  }
+}
+puts "eco: [llength $paths] hold endpoints under $eco_hold_target ps, [dict size $repairs] pins to delay,\
+  [llength $unrepaired] left"
+foreach entry $unrepaired {
+  puts "eco: no pin to delay for [lindex $entry 0] (hold [lindex $entry 1] ps, best setup [lindex $entry 2] ps)"
+}
+
+set touched {}
+if {[dict size $repairs]} {
+  set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
+  global_route -start_incremental
+  set old_insts [$block getInsts]
+  set serial 0
+  dict for {key cells} $repairs {
+    set pin [get_pins $key]
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend touched [[$iterm getNet] getName]
+    set box [[$iterm getInst] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    for {set i 0} {$i < $cells} {incr i} {
+      set buffer [insert_buffer -buffer_cell $eco_delay_cell -load_pins [list $pin] \
+        -location $location -buffer_name eco_hold_${serial} -net_name eco_hold_${serial}_net]
+      incr serial
+    }
+  }
+  puts "eco: $serial delay cells on [dict size $repairs] pins"
+
+  # only the new cells move
+  foreach inst $old_insts {
+    set status($inst) [$inst getPlacementStatus]
+    if {$status($inst) eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $old_insts {
+    $inst setPlacementStatus $status($inst)
+  }
+  check_placement -verbose
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $build_dir/reports/8_eco_route_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "eco: unrouted nets"
+  }
+}
+
+set channel [open $report.txt w]
+puts $channel "hold target $eco_hold_target ps, delay cell $eco_delay_cell"
+dict for {key cells} $repairs {
+  puts $channel "delayed $key $cells"
+}
+foreach entry $unrepaired {
+  puts $channel "unrepaired $entry"
+}
+close $channel
+
 check_port_buffers
 global_connect
 write_db $build_dir/8_eco.odb
