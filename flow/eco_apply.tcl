@@ -73,8 +73,9 @@ foreach path $paths {
     if {$pin eq "" || [get_property $pin direction] ne "input"} {
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [get_ports -quiet [get_full_name $net]] ne ""} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
       # the ports' own buffers stay alone on their nets
       continue
     }
