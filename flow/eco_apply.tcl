@@ -43,8 +43,11 @@ report_worst_slack -max >> $report.before.txt
 # pin of the path with the most setup slack, so that a register whose enable is setup-critical and
 # whose data is hold-critical gets its delay on the data side only. A pin qualifies when its setup
 # slack stays above eco_setup_keep after the cells' delay at the slow corner. The target covers the
-# 0.9 ps by which sign-off read the top's hold below this stage's own figure in the second pass.
-set eco_hold_target 3.0
+# 0.9 ps by which sign-off read the top's hold below this stage's own figure in the second pass; a
+# level may raise it in its settings.
+if {![info exists eco_hold_target]} {
+  set eco_hold_target 3.0
+}
 set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_delay_fast 8.0
 set eco_delay_slow 22.0

@@ -41,6 +41,9 @@ set balance_rounds 4
 set slew_margin 20
 set setup_margin 5
 set hold_margin 12
+# After a trial of the closing stage on the second pass's top, one register read 0.3 ps of hold on
+# the rerouted wires, 8 ps less than sign-off had read before the reroute, so the top repairs to 5 ps.
+set eco_hold_target 5.0
 
 # global routing
 # over the tiles only M6 and M7 are free, so the band's M2 and M3 are derated as in the tile
