@@ -10,7 +10,6 @@ file mkdir $build_dir/views
 # the views carry no driving cell, since write_timing_model would count it into every arc
 set ::timing_model_view 1
 set ::clock_tree_built [expr {$input_db ne "5_place.odb"}]
-read_sdc $project_root/constraints/$design.func.sdc
 if {$routed} {
   # extract_parasitics only fills the database, so the timer sees the wires once the SPEF is read back
   define_process_corner -ext_model_index 0 X
@@ -24,6 +23,8 @@ if {$routed} {
   }
   estimate_parasitics -placement
 }
+# after the wires, since the port budgets count from the mean clock arrival seen when it is read
+read_sdc $project_root/constraints/$design.func.sdc
 
 set view $build_dir/views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $view

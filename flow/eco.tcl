@@ -1,18 +1,20 @@
 set input_db 8_route.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set design $::env(DESIGN)
-set ::clock_tree_built 1
-read_sdc $project_root/constraints/$design.func.sdc
 file mkdir $build_dir/reports
 set report $build_dir/reports/8_eco
 
 # timing on extracted wires
+# the constraints come after the wires, since the port budgets count from the mean clock arrival
+# that the timer sees when they are read
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/8_eco.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/8_eco.spef
 }
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/$design.func.sdc
 report_worst_slack -max > $report.before.txt
 report_worst_slack -min >> $report.before.txt
 report_tns -max >> $report.before.txt

@@ -30,11 +30,11 @@ puts "eco: $count cells swapped"
 # Hold on extracted wires in the flow's mode, which keeps the functional paths and the scan paths
 # (scan_en free, scan ports' hold kept), so one pass covers both sign-off modes. The wires are the
 # swap analysis's extraction, read back rather than extracted again, so the database stays as routed.
-set ::clock_tree_built 1
-read_sdc $project_root/constraints/$design.flow.sdc
 foreach corner $corners {
   read_spef -corner $corner $build_dir/8_eco.spef
 }
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/$design.flow.sdc
 set report $build_dir/reports/8_eco_hold
 report_worst_slack -min > $report.before.txt
 report_worst_slack -max >> $report.before.txt

@@ -25,15 +25,17 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # timing on extracted wires, each corner read apart
-set ::clock_tree_built 1
-read_sdc $project_root/constraints/$design.func.sdc
+# the constraints come after the wires, since the port budgets count from the mean clock arrival
+# that the timer sees when they are read
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-check_port_buffers
 foreach corner $corners {
   read_spef -corner $corner $build_dir/final.spef
 }
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/$design.func.sdc
+check_port_buffers
 
 file mkdir $build_dir/reports
 set report $build_dir/reports/9_final
