@@ -52,6 +52,7 @@ set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_delay_fast 8.0
 set eco_delay_slow 22.0
 set eco_setup_keep 10.0
+set eco_sibling_margin 10.0
 set repairs {}
 set unrepaired {}
 # the paths are read out first, since a later pin query runs a new search that frees them
@@ -82,6 +83,23 @@ foreach path $paths {
       # the ports' own buffers stay alone on their nets
       continue
     }
+    # A delay cell takes its pin off the net, which is then routed again without it, so the other
+    # loads can arrive earlier. In a trial on the second pass's top a sibling lost 9 ps of hold that
+    # way, so a net whose other loads are near their hold limit is left alone.
+    set siblings_near 0
+    foreach other_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_full_name $other_pin] eq $name || [get_property $other_pin direction] ne "input"} {
+        continue
+      }
+      set other_hold [get_property $other_pin slack_min]
+      if {$other_hold ne "" && $other_hold ne "INF" && $other_hold < $eco_hold_target + $eco_sibling_margin} {
+        set siblings_near 1
+        break
+      }
+    }
+    if {$siblings_near} {
+      continue
+    }
     set setup [get_property $pin slack_max]
     if {$setup eq "" || $setup eq "INF"} {
       set setup 1e6
@@ -102,7 +120,7 @@ foreach path $paths {
 puts "eco: [llength $paths] hold endpoints under $eco_hold_target ps, [dict size $repairs] pins to delay,\
   [llength $unrepaired] left"
 foreach entry $unrepaired {
-  puts "eco: no pin to delay for [lindex $entry 0] (hold [lindex $entry 1] ps, best setup [lindex $entry 2] ps)"
+  puts [format "eco: no pin to delay for %s (hold %.2f ps)" [lindex $entry 0] [lindex $entry 1]]
 }
 
 set touched {}
