@@ -528,6 +528,12 @@ The static IR drop of 3% per rail is split between the levels, because their dro
 gets 0.3% and the top 2.7%, which at the typical corner (0.7 V) are 2.1 mV and 18.9 mV. The top's
 share is judged with the bumps as the only sources.
 
+A tile's rails on M1 and M2 join 0.12 um M5 straps every 2.7 um for each rail, with a via stack
+at every crossing, and the M5 straps are the tile's supply pins. At a 5.4 um pitch a clock group
+buffer midway between straps drew its current over 2.7 um of 18 nm rail, and the tile dropped
+0.355% in the second pass. At 2.7 um no cell lies more than 1.35 um of rail from a via stack, and
+the tile drops 0.21% on VDD and 0.20% on VSS (run tile-signoff-3).
+
 The SRAMs are the densest load of the top. Sign-off adds 2.0 mW to the 3.0 mW that an SRAM's
 Liberty gives on the workload, so each SRAM draws 5.0 mW (7.1 mA) through the M4 pins of its
 702 um\ :sup:`2`. With the band's straps alone, ``u_sram_b0_lo`` had no strap above M6 over it.
