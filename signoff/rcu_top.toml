@@ -200,3 +200,11 @@ scheme = "qualified"
 from = ["u_core_regs.response_error", "u_core_regs.response_rdata"]
 to = ["u_apb_regs.apb_pslverr", "u_apb_regs.apb_prdata"]
 reason = "the response is held from the acknowledge toggle to the next request and taken on apb_pclk only when the synchronized acknowledge toggles"
+
+# the tiles' views keep their scan inputs' hold, so the tile pins are clocked sinks of the cut scan ports
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in functional mode, so every scan flop in the tiles takes its functional input and a scan_in transition reaches no register; the functional SDC cuts scan_in for the same reason, and the bench drives random scan_in in every functional run"
