@@ -79,13 +79,14 @@ clean:
 # netlists and the sign-off runs' parasitics; every step runs and the first failure sets the exit status.
 # Stages follow the content of their inputs (make stamp-check), so from an empty build/ every stage runs,
 # and in a kept one only those whose inputs changed; sign-off and the own checks always run again.
+# Both sign-off runs add their figures to runs/signoff.csv.
 signoff:
 	rm -rf $(ROOT)/build/signoff $(ROOT)/build/checks
 	$(MAKE) -C $(ROOT) rcu_tile-gds rcu_tile-views rcu_tile-image rcu_tile-check
 	$(MAKE) -C $(ROOT) rcu_top-gds rcu_top-views rcu_top-image rcu_top-check rcu_top-clock-report
 	cd $(ROOT) && status=0; \
-	  signoff run signoff/rcu_tile.toml -j $(SIGNOFF_THREADS) --out build/signoff/rcu_tile || status=1; \
-	  signoff run signoff/rcu_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rcu_top || status=1; \
+	  signoff run signoff/rcu_tile.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/rcu_tile || status=1; \
+	  signoff run signoff/rcu_top.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/rcu_top || status=1; \
 	  $(MAKE) -C $(ROOT) -k own-checks || status=1; exit $$status
 
 # the project's own checks after layout and sign-off
