@@ -55,6 +55,46 @@ The top's tree centres the band's registers on the tiles' flops and reports that
 the target. If the engine cannot meet the figures, its own replace them there, and the top's tree
 is rebuilt towards them under the 600 ps cap and timed again.
 
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the block's registers, which is the engine target of
+the table above within its tolerance. The block assumes a BUFx4 (LVT) driving each input and a
+10 fF load on each output, and every port meets exactly one buffer inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Outside the block, max (ps)
+     - Outside the block, min (ps)
+     - Clock
+   * - ``a_*``, ``b_*``, ``res_*``
+     - 380
+     - 0
+     - ``clk``
+   * - ``step_*`` (``step_hold`` included)
+     - 420
+     - 0
+     - ``clk``
+   * - ``mis_*``
+     - 470
+     - 0
+     - ``clk``
+   * - APB inputs and outputs, ``irq``
+     - 5,000 (half the period)
+     - 0
+     - ``apb_pclk``
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - 1,600 (0.4 of the 4 ns period)
+     - 0
+     - ``clk`` (chains 0 to 52), ``apb_pclk`` (chain 53)
+   * - ``rst_n``, ``apb_presetn``
+     - one period of their own clock, no hold check
+     - \-
+     - asynchronous
+
 Engine obligations
 ==================
 
