@@ -60,7 +60,8 @@ by their test function, and runs by the stage of the flow that covers them.
      - The compare store, collector and mismatch port are outside the hold, and the bound
        counts only unheld cycles, since the engine's commit is held too.
      - holds, results (latency figure), on RTL and the final netlist. Closed: 10 cycles with and
-       without holds on the flat routed netlists of the second pass (runs/closure-second-pass.rst)
+       without holds on the flat routed netlists of the third pass's make signoff
+       (runs/closure-third-pass.rst)
    * - R6
      - A hold of 260 cycles after a panel's last step, and the refill reaches the hi macro
        while the held read repeats there.
@@ -81,21 +82,23 @@ by their test function, and runs by the stage of the flow that covers them.
      - Stage 1 reduces the 56 product rows to 8 and reads the accumulator, and stage 2 reduces
        9 rows to 2 and adds them.
      - placed tile timing at SS with scan flops, clock gates and OCV, SLVT share recorded. Closed:
-       the routed tile's sign-off setup slack is +5.0 ps at SS with no SLVT cell (second pass)
+       the routed tile's sign-off setup slack is +7.7 ps at SS with 381 SLVT cells, 1.53% of the
+       tile's cells (run tile-signoff-3)
    * - R9
      - An SRAM pair draws 4 mW in 33 x 42 um, over the top's former IR share of 2.5%.
      - medium
      - The split is 0.3% in a tile and 2.7% at the top, with a bump pair over every SRAM and each
        SRAM's own straps up to the M8 mesh.
-     - static IR at both levels with the bump sources, sum per rail against 3%. Second pass: top
-       1.44% and 1.53%, sum 1.80% and 1.88%; the tile's own 0.355% is still over its 0.3% share
+     - static IR at both levels with the bump sources, sum per rail against 3%. Closed: the tile
+       drops 0.213% on VDD and 0.198% on VSS and the top 1.466% and 1.614%, 1.679% and 1.812% in sum
+       (runs tile-signoff-3 and top-signoff-3)
    * - R10
      - The scan swap of 3,300 flops adds 241 um\ :sup:`2` to 2,650 um\ :sup:`2` of cells after
        the outline was fixed, lifting the tile to 63%.
      - low
      - Outlines are sized from the area after the swap.
      - floorplan check in CI. Closed: 58% at the floorplan and 65.4% placed with the tree and
-       repair in the second pass's tile sign-off
+       repair (run tile-signoff-3)
    * - S1
      - The DMA falls behind, so panel p runs its last group before the lo half of B panel p+1 is
        written and no preload starts. The engine holds, the fill completes, and the engine drops
@@ -145,9 +148,9 @@ by their test function, and runs by the stage of the flow that covers them.
      - The port budgets are counted from the mean clock arrival at the block's port registers, and
        the engine's port registers are matched to that arrival at each corner. The top's tree is
        built towards it under the 600 ps cap.
-     - the top's constraints, and the flat clock report from the corner pin. Closed in the second
-       pass: the 619 port registers lie at 417 to 471 ps at SS, 317 to 366 ps at TT and 260 to
-       308 ps at FF, within 50 ps of the engine target of doc/integration.rst
+     - the top's constraints, and the flat clock report from the corner pin. Closed: the 619 port
+       registers lie at 409.0 to 460.6 ps at SS, 310.3 to 356.7 ps at TT and 254.3 to 300.6 ps at
+       FF, within 50 ps of the engine target of doc/integration.rst (run flat-timing-3)
    * - S6
      - A result beat has no row or column. Row order (beat 1 is row 0, columns 8 to 15) and
        column-block order (beat 1 is row 1, columns 0 to 7) both meet every stated rule at full

@@ -171,6 +171,18 @@ pairs and two pairs over every tile. The static IR budget of 3% per rail is spli
 and 2.7% at the top, measured from the bumps, so the drop outside the block is not part of it.
 Figures that rest on the abstract SRAM model are estimates.
 
+Power and IR drop
+=================
+
+At TT, on the testbench's sustained workload at full rate, the block takes 81.8 mW (runs
+top-signoff-3 and tile-signoff-3). The eight SRAMs take 39.9 mW, each at its Liberty's 2.98 mW plus
+the specification's 2 mW, the eight tiles 30.8 mW (3.85 mW each, from the tile's own run) and the
+top's logic and clock 11.1 mW. The figure leaves out glitch power, since the activity comes from a
+run without cell delays, and the SRAM part rests on the abstract model. Static IR drop from the bumps is 0.213% on VDD and 0.198% on
+VSS inside a tile against its 0.3% share, and 1.466% and 1.614% at the top against 2.7%. Added per
+rail, the worst tile point and the worst top point give 1.679% and 1.812% against the 3% budget
+(``scripts/ir_sum.py``).
+
 Hand-off views
 ==============
 
@@ -228,3 +240,35 @@ and writes no manifest, when any expected file is missing or empty, when the lay
 sign-off run extracted differs from the level's final database, or when the die or a signal pin of
 a level's abstract differs from its final layout. The views of a level are written together, so the
 abstract stands for its Liberty and insertion files in that comparison. A corner is never skipped.
+
+How the views were checked
+--------------------------
+
+The sign-off command compares each level's layout with its netlist, rule deck and constraints, and
+reads the top with the tile's LEF, GDS and Liberty at SS, TT and FF. The tile's Liberty views were
+also compared with flat timing of both routed netlists on the tile's boundary pins (the ``hold``,
+step, B-load and result inputs and the event outputs) at SS and FF (``scripts/view_vs_flat.sh``).
+They agree within 10 ps except where the model differs from the layout, and those differences are
+listed with their cause in ``scripts/view_vs_flat.traced``:
+
+- Input setup is taken at the views' 100 ps input limit, so a top that drives sharper edges reads
+  up to 28 ps less slack than flat timing gives.
+- Input hold is taken at an ideal edge, so a top reads up to 21 ps less hold slack.
+- Each clock-to-output arc holds the latest path, so a top reads hold at the event outputs up to
+  25 ps better at SS and 12 ps better at FF than flat timing. Hold on those paths must therefore be
+  judged flat or with that margin. In this design flat timing gives at least 40.9 ps there at FF.
+
+What was not checked
+====================
+
+- The SRAMs are the kit's abstract ``fakeram_256x64``. Their timing has one typical view, derated
+  10% each way, and their power and layout are placeholders, so the power and IR figures near them
+  are estimates.
+- The kit has one set of RC rules. The three SPEF files of a level hold the same extraction, and no
+  RC corner was analysed.
+- No dynamic IR drop, electromigration (the kit states no current limits), crosstalk or noise
+  analysis was run.
+- Power comes from a zero-delay simulation, so glitch power is left out.
+- The result beat order is assumed to be the engine's, as the design review states in row S6.
+- Scan was checked by shifting every chain through the routed netlists. No ATPG pattern set or
+  fault coverage figure was produced.

@@ -320,7 +320,11 @@ Inside the tile the tree is built around its 75 clock gates. The ungated registe
 buffer that stands in for a gate, each gate and that buffer drive a tree of their own, and the
 gates are fed from one buffer per 24 um square and a root buffer. Every branch is balanced at SS
 to the latest branch's middle arrival with delay buffers ahead of the gates, so that the tile's
-flops spread over about 25 ps rather than the 65 ps of the stock tree.
+flops spread over about 25 ps rather than the 65 ps of the stock tree. In the signed-off tile they
+spread over 23.1 ps at SS at the tree stage, and their late arrivals over 22.5 ps (198.6 to
+221.1 ps) on extracted wires. The top's final report puts the tile pins at 246.3 to 250.5 ps at SS,
+and flat timing from the corner pin gives 484.2 ps of insertion and 76.1 ps of skew over all flops
+at SS (runs top-signoff-3 and flat-timing-3).
 
 Insertion delay is at most 600 ps and skew at most 100 ps, flat, from the corner pin to every
 flop. The planned split is 200 ps for the tile's own tree and 400 ps from the corner pin to the
@@ -454,6 +458,11 @@ its instance count less the 8 tiles and 8 SRAMs.
      - 212,000
      - about 192,600
      - 8 x 21,613 + 19,700
+
+In the signed-off layouts (runs tile-signoff-3 and top-signoff-3), the tile holds 24,903 placed
+cells, of which 19,921 are logic cells without buffers and ties, 3,446 um\ :sup:`2` of cell area
+and 381 SLVT cells (1.53%) from the closing stage. The top holds 24,179 placed cells with
+17,338 logic cells, and the whole design 176,706 logic cells.
 
 Floorplan
 =========

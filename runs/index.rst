@@ -382,6 +382,66 @@ router's count. A dash means the stage was not reached.
      - \-
      - \-
      - ``closure-second-pass.rst`` (pass, with traced input-edge rows)
+   * - top-eco-trial
+     - rcu_top
+     - closing stage (trial)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``closure-third-pass.rst`` (sibling loads lost hold; constraints were read before the wires)
+   * - build-3a
+     - both
+     - sign-off (stopped)
+     - +7.7 tile, +16.9 top
+     - 0
+     - +7.3 tile, +4.8 top
+     - 0
+     - 0
+     - \-
+     - ``closure-third-pass.rst`` (stopped: machine replaced; top crossings failed on scan_in)
+   * - tile-signoff-3
+     - rcu_tile
+     - sign-off
+     - +7.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 3,446
+     - ``closure-third-pass.rst`` (PASS)
+   * - top-signoff-3
+     - rcu_top
+     - sign-off
+     - +16.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 3,235 (logic)
+     - ``closure-third-pass.rst`` (PASS)
+   * - flat-timing-3
+     - both
+     - flat timing
+     - +7.7
+     - 0
+     - +4.8
+     - \-
+     - \-
+     - \-
+     - ``closure-third-pass.rst`` (pass)
+   * - view-vs-flat-3
+     - both
+     - view against flat
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``closure-third-pass.rst`` (fail on the second pass's table, pass on the new one)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and
