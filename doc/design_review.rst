@@ -6,7 +6,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 concrete cases through it. Each of their findings was shown with a failing case, and the plan was
 corrected for each. Rows R1 to R10 come from the review of the plan and rows S1 to S6 from the
 second review of the corrected plan. Row V1 comes from verifying the RTL against the interface
-specification. Rows M1 to M3 hold the mutants that the sign-off command's mutants check leaves
+specification. Rows M1 to M4 hold the mutants that the sign-off command's mutants check leaves
 alive, numbered as in its default draw, with the reason why no test at the ports can catch them.
 They stay listed as survivors. Tests are named by their testbench run or, for the reference model,
 by their test function, and runs by the stage of the flow that covers them.
@@ -206,3 +206,22 @@ by their test function, and runs by the stage of the flow that covers them.
        which the mutant overwrites them, and a hold stops the take and both clock gates together.
        No port differs. The change costs clock power only.
      - A copy of the RTL with the mutant gives the same port trace in every run.
+   * - M4
+     - Mutant 7 of the tile's draw, in ``rcu_b_registers``: ``hold`` stuck at 0 in the current
+       bank's clock-gate enable (``swap && !hold``), so the bank copies the next bank at every held
+       edge while a row 0 step waits in the tile's input register.
+     - none
+     - None needed. The next bank cannot load while ``hold`` is high, and the waiting step reads
+       the next bank, because ``selected`` follows ``swap``. When the hold ends, the RTL copies the
+       same word at the step's own edge, and nothing has read the early copy. The swap leaves the
+       input register during a hold only through the tile reset, when a ``CTRL`` write of 0 or a
+       disarming error meets a hold. A core reset clears the tile's hold at the edge that raises
+       the tile reset, so the RTL copies as well. After a disarm the current bank keeps the previous
+       group's columns in the RTL and the next group's with the mutant. The disarm also sets the
+       sequencer's row to 0, and a step out of order is never issued, so the first step that
+       reaches the tiles after the next arming is row 0 of group 0. That step reads the next bank
+       and copies it, and before it the lanes and the parity check read nothing, since both wait
+       for a valid step.
+     - holds, which writes ``CTRL`` 0 while a hold keeps group 1 row 0 in the tiles' input
+       registers and then checks a block. A copy of the RTL with the mutant reaches the changed
+       bank there and gives the same port trace in every run.

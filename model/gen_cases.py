@@ -621,9 +621,9 @@ def case_gemm_chain():
 def case_holds():
     case = Case("holds")
     rng = random.Random(4004)
-    start = case.arm_and_jobs(0, [(m.MXFP8, 1, 3)], irq=True)
+    start = case.arm_and_jobs(0, [(m.MXFP8, 1, 5)], irq=True)
     engine = Engine(case, rng)
-    engine.gemm(m.MXFP8, 1, 3)
+    engine.gemm(m.MXFP8, 1, 5)
     offsets = [1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 6, 7]
     for segment, offset in enumerate(offsets):
         last_group_row0 = 128 * segment + 96
@@ -636,15 +636,56 @@ def case_holds():
                          (300 + 512, 5), (1024, 17), (1024 + 31, 2), (1024 + 32, 3), (1024 + 150, 1),
                          (1024 + 151, 1), (1024 + 153, 2), (1024 + 260, 12)):
         engine.hold_before.setdefault(step, length)
-    finish_cycle = engine.run(start)
-    case.note("MXFP8 GEMM of three blocks, K = 128, with holds; results are never frozen")
+
+    # blocks 3 and 4: every result ahead of its completion
+    for segment in range(12, 20):
+        last_group_row0 = 128 * segment + 96
+        for row in range(m.ROWS):
+            engine.hold_before[last_group_row0 + row + 1] = 3 + (row + segment) % 3
+    for segment, beat, word, delta in ((0, 22, 7, 1), (1, 73, 2, -1), (2, 106, 4, 1 << 40), (3, 124, 1, 64)):
+        engine.inject(3, segment, beat, word, delta)
+        engine.inject(4, 3 - segment, 127 - beat, 7 - word, -delta)
+    finish_cycle = engine.run(start, limit=6000)
+    case.note("MXFP8 GEMM of five blocks, K = 128, with holds; results are never frozen")
     case.note("row 0 of every scale block has a wrong result at its last step (beat 0, column 0); a one-cycle hold")
     case.note("follows that step after 1..10, 6 and 7 steps, so the mismatch moves by one cycle exactly for the holds")
     case.note("seen by the step's stages 3 to 8 (holds after 1 to 6 steps) and not for later ones")
     case.note("a 300-cycle hold follows the last step of panel 0 while panel 2 refills buffer 0 at full rate")
+    case.note("blocks 3 and 4: a hold of 3 to 5 cycles follows every step of each scale block's last group, so all")
+    case.note("four beats of every row reach the compare stores before the row's sum; one wrong word in each scale block")
     case.note("held counts cycles after ref_cycle and before the event in which the registered hold is high")
     case.facts.append(("hold_cycles", len(engine.held)))
+    finish_cycle = disarm_in_hold(case, rng, finish_cycle + 40)
     return finish(case, finish_cycle, (m.STEPS, m.ERROR), drain=True)
+
+
+def disarm_in_hold(case, rng, cycle):
+    """A CTRL write of 0 while a hold keeps a row 0 step in the tiles' input registers."""
+    block = Block(rng, m.INT8, 1)
+    cycle = rearm(case, cycle, [(m.INT8, 1, 1)])
+    fill(case, cycle, "a", block, 0)
+    done = fill(case, cycle, "b", block, 0)
+    for index in range(36):
+        step_at(case, done + index, index % m.ROWS, first=int(index == 0))
+
+    # a hold from four cycles after group 1 row 0 keeps that step in the tiles' input registers
+    hold_from = done + 36
+    for held in range(hold_from, hold_from + 200):
+        case.port(held)["hold"] = 1
+    case.write(hold_from + 20, m.CTRL, 0)
+    case.read(hold_from + 120, m.CTRL)
+    case.note(f"{done}: INT8 block stepped up to group 1 row 3 and held from {hold_from} for 200 cycles; CTRL is")
+    case.note(f"written 0 at {hold_from + 20}, while the tiles hold group 1 row 0, which swaps the B banks")
+
+    engine = Engine(case, rng)
+    cycle = rearm(case, hold_from + 240, [(m.INT8, 1, 1)])
+    engine.gemm(m.INT8, 1, 1)
+    engine.inject(0, 0, 0, 3, 1)
+    engine.inject(0, 0, 45, 6, -1)
+    engine.inject(0, 0, 127, 0, 1)
+    finish_cycle = engine.run(cycle)
+    case.note(f"{cycle}: armed again with the engine idle; the next block is checked, with three wrong results")
+    return finish_cycle
 
 
 def case_b_lead():
