@@ -162,8 +162,14 @@ functional and shift mode. The figures are from ``build/signoff/*/report.json``.
      - 28 of 30, 19 of 20 in control
 
 The tile's run names two survivors, 7 (the hold term of lane 0's bank swap enable) and 11 (one bit
-of the result value stored in row 9 of the compare store). Neither had been written up, and they
-are listed in the design review.
+of the result value stored in row 9 of the compare store), which had not been written up. The holds
+case was extended afterwards (commit b574e20): two more MXFP8 blocks in which every result reaches
+the compare stores ahead of its row's sum, and a ``CTRL`` write of 0 during a hold that keeps a
+row 0 step in the tiles. Its run kills mutant 11 (``signoff run --only bench,coverage,mutants`` on
+the tile: 29 of 30, 20 of 20 in control; on the top: 28 of 30, 19 of 20, bench and coverage PASS at
+both levels), and it passes on the routed netlists of this build with the same hold response and
+latency. Mutant 7 reaches a changed bank in that case but no port sees it, and row M4 of the design
+review gives the argument.
 
 Own checks
 ==========
@@ -242,6 +248,7 @@ What was not run or stays open
 
 - ``signoff run`` names ``crossings`` from ``scan_in`` to the tiles' chain heads in functional mode
   as listed and not verified. The functional SDC cuts those paths, since ``scan_en`` is 0 there.
-- Tile mutants 7 and 11 survive (above).
+- Tile mutant 7 survives, argued in row M4 of the design review, with the top's mutants 6, 22 and
+  107 (rows M1 to M3).
 - The SRAMs are the kit's abstract ``fakeram_256x64``, so their power and the IR figures near them
   are estimates.

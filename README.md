@@ -23,7 +23,7 @@ check passed except the view-against-flat report, whose table of traced differen
 date. Commit 654ab7f wrote that table from the run's own figures, after which the report passed on
 the same build, and `signoff/pending` is empty. The tile's views are pessimistic at its inputs and
 optimistic on hold at its event outputs by up to 25 ps, which flat timing covers (doc/integration.rst,
-How the views were checked). Two mutants of the tile survive its bench (doc/design_review.rst).
+How the views were checked). The mutants that survive the benches are argued in doc/design_review.rst (rows M1 to M4).
 
 The RTL is frozen at commit 054ed43 (doc/plan.rst, RTL freeze). One change was made after it, with
 its reason from the flat timing report: one hold register per tile (commit 3e1551c).
