@@ -442,6 +442,16 @@ router's count. A dash means the stage was not reached.
      - \-
      - \-
      - ``closure-third-pass.rst`` (fail on the second pass's table, pass on the new one)
+   * - release-1.0
+     - both
+     - make signoff, sign-off --release
+     - +7.7 tile, +16.9 top
+     - 0
+     - +7.3 tile, +4.8 top
+     - 0
+     - 0
+     - 3,446 tile, 3,235 top (logic)
+     - ``release-1.0.rst`` (PASS at both levels, every own check passing)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and

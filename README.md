@@ -17,7 +17,7 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Run re
 
 ## Status
 
-Both levels are **signed off**. One `make signoff` from an empty build folder at commit 19110f7
+Both levels are **signed off**, and release 1.0 is built (runs/release-1.0.rst). One `make signoff` from an empty build folder at commit 19110f7
 (runs/closure-third-pass.rst) gave SIGNOFF PASS at `rcu_tile` and at `rcu_top`, and every project
 check passed except the view-against-flat report, whose table of traced differences was out of
 date. Commit 654ab7f wrote that table from the run's own figures, after which the report passed on
@@ -31,7 +31,9 @@ its reason from the flat timing report: one hold register per tile (commit 3e155
 ## Targets and measured results
 
 The figures come from the `make signoff` run at commit 19110f7 with `FLOW_THREADS=12` and
-`SIGNOFF_THREADS=12`, from an empty build folder. Run names are rows of runs/index.rst.
+`SIGNOFF_THREADS=12`, from an empty build folder, and the release build at commit 654ab7f gave the
+same figures (runs/release-1.0.rst). Run names are rows of runs/index.rst. The tile's mutant
+figure is that of the release run at d42e572, with the extended holds case.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,9 +53,19 @@ The figures come from the `make signoff` run at commit 19110f7 with `FLOW_THREAD
 | Scan chains | at most 700 flops | tile 6 x 508/509; top 5 x 629/630 (clk) and 1 x 85 (apb_pclk); all 54 shift through the routed netlists | top-signoff-3 (scan), scripts/scan_shift.sh |
 | Static IR drop | 3% per rail (0.3% tile, 2.7% top) | tile 0.213% / 0.198%; top 1.466% / 1.614%; sum 1.679% / 1.812% | tile-signoff-3, top-signoff-3 (ir), scripts/ir_sum.py |
 | Coverage | 90% lines and branches | top 99.6% of lines, 99.3% of branches; tile 100% and 100% | tile-signoff-3, top-signoff-3 (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 28 of 30 and 20 of 20 | tile-signoff-3, top-signoff-3 (mutants) |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | top-signoff-3; tile release-1.0 (`--release` at d42e572) |
 | Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (24,903 placed); top 17,338 (24,179 placed) | tile-signoff-3, top-signoff-3 (size) |
 | Power at TT, workload run | not specified | tile 3.85 mW; top 81.8 mW (SRAMs 39.9, tiles 30.8) | tile-signoff-3, top-signoff-3 (power) |
+
+## Release 1.0
+
+Release 1.0 is this design at the commit that adds runs/release-1.0.rst. It was built by one
+`make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12` from an empty build folder at commit 654ab7f,
+which gave SIGNOFF PASS at both levels with every project check passing and repeated the figures
+above exactly. The later commits change no flow input. At commit d42e572, `signoff run --release`
+at both levels and the testbench on the routed netlists ran again on that build, with the holds
+case that b574e20 extended. `make handoff` writes the GDS, LEF, Liberty, netlists, SPEF and SDC
+into `build/handoff/`, and runs/release-1.0-manifest.tsv is the manifest of the release build.
 
 ## Build and test
 
