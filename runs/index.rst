@@ -442,6 +442,26 @@ router's count. A dash means the stage was not reached.
      - \-
      - \-
      - ``closure-third-pass.rst`` (fail on the second pass's table, pass on the new one)
+   * - tile-mutants-holds
+     - both
+     - bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``closure-third-pass.rst`` (pass; the extended holds case kills tile mutant 11, tile 29 of 30)
+   * - release-check-3
+     - both
+     - sign-off --release
+     - +7.7 tile, +16.9 top
+     - 0
+     - +7.3 tile, +4.8 top
+     - 0
+     - 0
+     - \-
+     - ``release-1.0.rst`` (tile PASS; top FAIL on record alone, against the second pass's recorded figures)
    * - release-1.0
      - both
      - make signoff, sign-off --release

@@ -25,6 +25,18 @@ the same build, and `signoff/pending` is empty. The tile's views are pessimistic
 optimistic on hold at its event outputs by up to 25 ps, which flat timing covers (doc/integration.rst,
 How the views were checked). The mutants that survive the benches are argued in doc/design_review.rst (rows M1 to M4).
 
+What stays open, with its figure and cause in the records named:
+
+- The tile's views take input checks at their 100 ps edge limit and one latest clock-to-output arc
+  per pin, so through them the top reads input slack up to 28 ps low and event-output hold up to
+  25 ps high at SS. Six event outputs also read setup 10.1 to 10.2 ps low at SS, a difference
+  whose cause beyond the one-table model was not isolated (runs/closure-third-pass.rst). Flat
+  timing of both netlists passes and is the judge of those paths.
+- `crossings` lists the paths from `scan_in` to the tiles' chain heads in functional mode as
+  listed, not verified.
+- The SRAMs are abstract models, so power and IR near them are estimates, and no dynamic IR,
+  electromigration, crosstalk or fault coverage analysis was run (doc/integration.rst).
+
 The RTL is frozen at commit 054ed43 (doc/plan.rst, RTL freeze). One change was made after it, with
 its reason from the flat timing report: one hold register per tile (commit 3e1551c).
 
