@@ -118,7 +118,7 @@ $(eval $(call flow_finish,rcu_tile))
 # the choice is an input, so the views follow it.
 TILE_VIEW_DB ?= final.odb
 $(rcu_tile_BUILD)/views/rcu_tile.lef: $(call content,$(rcu_tile_BUILD)/$(TILE_VIEW_DB) $(rcu_tile_COMMON) \
-  $(FLOW_ROOT)/flow/abstract.tcl) $(call setting,TILE_VIEW_DB)
+  $(FLOW_ROOT)/flow/abstract.tcl $(FLOW_ROOT)/flow/view_liberty.tcl) $(call setting,TILE_VIEW_DB)
 	$(call stage,$(call flow_stage,rcu_tile,flow/abstract.tcl,11_views_slow,CORNERS=slow VIEW_DB=$(TILE_VIEW_DB)) && \
 	  $(call flow_stage,rcu_tile,flow/abstract.tcl,11_views_fast,CORNERS=fast VIEW_DB=$(TILE_VIEW_DB)) && \
 	  $(call flow_stage,rcu_tile,flow/abstract.tcl,11_views_typical,CORNERS=typical VIEW_DB=$(TILE_VIEW_DB)))
@@ -218,11 +218,13 @@ rcu_top-bumps: $(rcu_top_BUILD)/reports/bumps.toml
 rcu_top-picture: $(rcu_top_BUILD)/placed.png $(rcu_top_BUILD)/tile_placed.png
 rcu_top-clock-report: $(rcu_top_BUILD)/reports/6_cts.latency.txt
 
-# the top's own views for the chip that places it, from the routed top, one corner a session
-$(rcu_top_BUILD)/views/rcu_top.lef: $(call content,$(rcu_top_BUILD)/final.odb $(rcu_top_COMMON) $(FLOW_ROOT)/flow/abstract.tcl)
-	$(call stage,$(call flow_stage,rcu_top,flow/abstract.tcl,11_views_slow,$(rcu_top_ENV) CORNERS=slow VIEW_DB=final.odb) && \
-	  $(call flow_stage,rcu_top,flow/abstract.tcl,11_views_fast,$(rcu_top_ENV) CORNERS=fast VIEW_DB=final.odb) && \
-	  $(call flow_stage,rcu_top,flow/abstract.tcl,11_views_typical,$(rcu_top_ENV) CORNERS=typical VIEW_DB=final.odb))
+# the top's own views for the chip that places it, from the routed top, one corner and mode a session
+top_view_session = $(call flow_stage,rcu_top,flow/abstract.tcl,11_views_$(word 1,$(1))_$(word 2,$(1)),$(rcu_top_ENV) \
+  CORNERS=$(word 1,$(1)) VIEW_MODE=$(word 2,$(1)) VIEW_DB=final.odb)
+rcu_top_VIEW_SESSIONS := slow:func slow:shift fast:func fast:shift typical:func typical:shift
+$(rcu_top_BUILD)/views/rcu_top.lef: $(call content,$(rcu_top_BUILD)/final.odb $(rcu_top_COMMON) $(FLOW_ROOT)/flow/abstract.tcl \
+  $(FLOW_ROOT)/flow/view_liberty.tcl)
+	$(call stage,$(foreach session,$(rcu_top_VIEW_SESSIONS),$(call top_view_session,$(subst :, ,$(session))) &&) true)
 
 .PHONY: rcu_top-views
 rcu_top-views: $(rcu_top_BUILD)/views/rcu_top.lef

@@ -28,7 +28,8 @@ rm -rf "$out"
 declare -A process=([slow]=SS [typical]=TT [fast]=FF)
 corners="slow typical fast"
 modes="func shift"
-declare -A view_corners=([rcu_tile]="slow typical fast" [rcu_top]="slow typical fast")
+# the tile's view serves both modes, the top has one a mode
+declare -A view_modes=([rcu_tile]="-" [rcu_top]="func shift")
 
 # files taken as they are: source, place in the hand-off, level, kind, corner, mode
 copies=()
@@ -37,11 +38,13 @@ for level in rcu_tile rcu_top; do
   copies+=("$flow/final.gds|$level/$level.gds|$level|gds|-|-")
   copies+=("$flow/views/$level.lef|$level/$level.lef|$level|lef|-|-")
   copies+=("$flow/final.v|$level/${level}_physical.v|$level|netlist_physical|-|-")
-  for corner in ${view_corners[$level]}; do
-    copies+=("$flow/views/${level}_$corner.lib|$level/${level}_$corner.lib|$level|liberty|${process[$corner]}|-")
-    copies+=("$flow/views/${level}_$corner.insertion|$level/${level}_$corner.insertion|$level|insertion|${process[$corner]}|-")
-  done
   for corner in $corners; do
+    for mode in ${view_modes[$level]}; do
+      view=${level}_$corner
+      [ "$mode" = - ] || view=${view}_$mode
+      copies+=("$flow/views/$view.lib|$level/$view.lib|$level|liberty|${process[$corner]}|$mode")
+    done
+    copies+=("$flow/views/${level}_$corner.insertion|$level/${level}_$corner.insertion|$level|insertion|${process[$corner]}|-")
     copies+=("$build/signoff/$level/parasitics/${process[$corner]}.spef|$level/${level}_$corner.spef|$level|spef|${process[$corner]}|-")
   done
 done
