@@ -2,10 +2,10 @@
 GONDOMAR-RCU design review
 ==========================
 
-The plan was reviewed against the requirements by reviewers who had no part in it and who worked
-concrete cases through it. Each of their findings was shown with a failing case, and the plan was
-corrected for each. Rows R1 to R10 come from the review of the plan and rows S1 to S6 from the
-second review of the corrected plan. Row V1 comes from verifying the RTL against the interface
+The plan was put through independent review passes that were given only the requirements and the
+plan, and that worked concrete cases through it to break it. Every finding kept here was shown
+with a failing case, and the plan was corrected for each. Rows R1 to R10 come from the first pass
+over the plan and rows S1 to S6 from a second pass over the corrected plan. Row V1 comes from verifying the RTL against the interface
 specification. Rows M1 to M4 hold the mutants that the sign-off command's mutants check leaves
 alive, numbered as in its default draw, with the reason why no test at the ports can catch them.
 They stay listed as survivors. Tests are named by their testbench run or, for the reference model,

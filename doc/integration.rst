@@ -206,8 +206,10 @@ both levels. Another build folder can be named with ``HANDOFF_BUILD``.
      - Abstract of each level
      - \-
    * - Liberty
-     - Timing model of each level, written in a session with one corner
-     - SS, TT and FF
+     - Timing view of each level (the plan, Timing views), written in a session with one
+       corner. Its header states the corner, mode, derates and parasitics and what it leaves out.
+     - ``rcu_tile``: SS, TT and FF, both modes in one view. ``rcu_top``: SS, TT and FF, func and
+       shift.
    * - insertion
      - Range of the late clock arrival at the level's registers, written with its Liberty
      - as the Liberty

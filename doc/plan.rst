@@ -607,6 +607,36 @@ than 12 um.
 flow/rcu_top/bumps.tcl writes the points from the built grid, and the top's sign-off
 configuration lists them as its sources.
 
+Timing views
+============
+
+Each level is handed over with Liberty timing views at SS, TT and FF, which the chip reads in place
+of the netlist. The tile has one view a corner, which the top reads in both modes, and the top has
+one a corner and mode. A project script writes every view from timing of the routed database on
+its own extraction, one corner in the session (flow/view_liberty.tcl).
+
+* Setup and hold checks at the inputs are tables over the edge at the input and the edge at the
+  clock pin. They carry the block's own early and late derates, and leave out uncertainty and
+  reconvergence credit, which the reader adds.
+* Clock-to-output arcs are tables over the edge at the clock pin and the load. They carry no
+  derates, because the reader applies its own to every arc of the cell. Each output has a late arc
+  from its latest path and an early arc from its earliest, since the two differ by more than
+  the reader's derates give (16 ps at SS in the tile, from the pin capacitance ranges of the
+  cells inside). OpenSTA keeps one unconditional arc for a pin pair and role, so the two arcs carry
+  complementary conditions on the output's own state. A reader enables both, and takes the later
+  for setup and the earlier for hold.
+* An asynchronous reset input has a setup value from its data delay alone and no hold check, as
+  the block's constraints bound it with the clock latency ignored.
+
+A view read in its harness must give, on every setup and hold check at every boundary pin, at every
+corner and in both modes, at most 10 ps less slack than flat timing of the routed netlists on the
+sign-off parasitics (pessimistic) and at most 3 ps more (optimistic). The harness of the tile's
+view is the routed top with its own constraints, and that of the top's view the chip's side of its
+ports as the integration notes assume it. The optimistic bound stays below the 5 ps hold target of
+the top's closing stage, so that a view never hides a miss that the top would have repaired, and
+the pessimistic bound is about 1% of the period. ``make view-vs-flat`` judges the bound and fails
+on any pin outside it.
+
 Risks
 =====
 

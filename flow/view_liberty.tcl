@@ -67,7 +67,9 @@ if {[llength $clock_names] != [llength $clock_ports]} {
 foreach clock $clock_ports {
   create_clock -name $clock -period [dict get $view_periods $view_mode $clock] [get_ports $clock]
 }
-set_propagated_clock [all_clocks]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 if {[llength $clock_ports] > 1} {
   # each port is judged against its own clock, and the crossings inside are the block's own
   set groups {}
