@@ -1,18 +1,20 @@
 set role $::env(VIEW_ROLE)
 set out $::env(VIEW_OUT)
-set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
-set boundary {hold step_* bload_* res_* cev_*}
+set levels {rcu_tile rcu_top}
 
 proc ps {value} {
   if {![string is double -strict $value] || abs($value) > 1e6} { return - }
-  return [format %.1f $value]
+  return [format %.2f $value]
 }
 
-# compare: the two sessions' tables, a table per corner and the verdict
 if {$role eq "compare"} {
-  set limit $::env(VIEW_LIMIT_PS)
-  set checks {{slow setup SS} {slow hold SS} {fast hold FF}}
+  # bound of the specification (Timing views): a view may read 10 ps less slack than flat, or 3 ps more
+  set pessimistic_bound 10.0
+  set optimistic_bound 3.0
+  set corners $::env(VIEW_CORNERS)
+  set modes $::env(VIEW_MODES)
   set problems 0
+
   proc problem {text} {
     incr ::problems
     puts "FAIL $text"
@@ -28,116 +30,163 @@ if {$role eq "compare"} {
     gets $channel
     while {[gets $channel line] >= 0} {
       set fields [split $line \t]
-      if {[llength $fields] != 5} {
+      if {[llength $fields] != 7} {
         problem "unparsed line in $file: $line"
         continue
       }
-      lassign $fields pin direction setup hold slew
-      dict set rows $pin [dict create setup $setup hold $hold slew $slew]
+      lassign $fields pin direction clock setup hold setup_value hold_value
+      foreach value [list $setup $hold $setup_value $hold_value] {
+        if {$value ne "-" && ![string is double -strict $value]} {
+          problem "unparsed value in $file: $line"
+        }
+      }
+      dict set rows $pin [dict create setup $setup hold $hold setup_value $setup_value hold_value $hold_value]
     }
     close $channel
     if {![dict size $rows]} { problem "empty table $file" }
     return $rows
   }
 
-  # traced differences: check, pin pattern, lowest and highest difference, reason
-  set traced {}
-  set channel [open $::env(VIEW_TRACED)]
-  set number 0
-  while {[gets $channel line] >= 0} {
-    incr number
-    if {[regexp {^\s*(#|$)} $line]} continue
-    set fields [split $line \t]
-    if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 2]]
-        || ![string is double -strict [lindex $fields 3]] || [string trim [lindex $fields 4]] eq ""} {
-      problem "traced table line $number is not check, pin, lowest, highest and reason: $line"
-      continue
-    }
-    lappend traced [concat $fields 0]
+  # the first ten findings and the count of the rest, every one a problem
+  proc report {name findings rest} {
+    foreach finding [lrange $findings 0 9] { puts "FAIL $name: $finding" }
+    if {[llength $findings] > 10} { puts "FAIL $name: [expr {[llength $findings] - 10}] more $rest" }
+    incr ::problems [llength $findings]
   }
-  close $channel
 
-  foreach check $checks {
-    lassign $check corner kind label
-    set view [read_table [file join $out view_$corner.tsv]]
-    set flat [read_table [file join $out flat_$corner.tsv]]
-    if {![dict size $view] || ![dict size $flat]} continue
-    set name ${kind}_$label
-    set groups {}
-    set failed {}
-    dict for {pin values} $view {
-      if {![dict exists $flat $pin]} {
-        problem "$name: $pin is in the view session only"
-        continue
+  # the register that the top's port budgets count from, as a session logged it
+  proc references {file} {
+    set found {}
+    if {![file exists $file]} { return $found }
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^REFERENCE (\S+) (\S+) early (\S+) late (\S+)$} $line -> clock register early late]} {
+        dict set found $clock "$register (early $early, late $late)"
       }
-      set view_slack [dict get $values $kind]
-      set flat_slack [dict get $flat $pin $kind]
-      set group [regsub {^[^/]+/} [regsub {\[\d+\]$} $pin {}] {}]
-      if {$view_slack eq "-" && $flat_slack eq "-"} {
-        dict lappend groups $group [list $pin - - 0 unconstrained]
-        continue
-      }
-      if {$view_slack eq "-" || $flat_slack eq "-"} {
-        problem "$name: $pin is constrained in one session only (view $view_slack, flat $flat_slack)"
-        continue
-      }
-      set difference [expr {$view_slack - $flat_slack}]
-      set state ok
-      if {abs($difference) > $limit} {
-        set state fail
-        set index 0
-        foreach row $traced {
-          lassign $row traced_check pattern lowest highest reason
-          if {$traced_check eq $name && [string match $pattern $pin]
-              && $difference >= $lowest && $difference <= $highest} {
-            set state traced
-            lset traced $index 5 1
-            break
+    }
+    close $channel
+    return $found
+  }
+
+  # rows ordered by how far their difference lies outside the bound
+  proc by_excess {a b} {
+    set left [expr {max(-[lindex $a 3] - $::pessimistic_bound, [lindex $a 3] - $::optimistic_bound)}]
+    set right [expr {max(-[lindex $b 3] - $::pessimistic_bound, [lindex $b 3] - $::optimistic_bound)}]
+    return [expr {$left < $right ? -1 : $left > $right}]
+  }
+
+  set summary [open [file join $out summary.tsv] w]
+  puts $summary [join {level corner mode check group worst_pin view flat difference pins pessimistic optimistic untimed} \t]
+  foreach level $levels {
+    foreach mode $modes {
+      foreach corner $corners {
+        set view [read_table [file join $out $level view_${corner}_$mode.tsv]]
+        set flat [read_table [file join $out $level flat_${corner}_$mode.tsv]]
+        if {![dict size $view] || ![dict size $flat]} continue
+        set only {}
+        dict for {pin values} $flat {
+          if {![dict exists $view $pin]} { lappend only "$pin is in the flat session only" }
+        }
+        dict for {pin values} $view {
+          if {![dict exists $flat $pin]} { lappend only "$pin is in the view session only" }
+        }
+        report "$level $mode $corner" $only "pins in one session only"
+
+        # the sessions can pick different registers, and paths through the top's ports then differ by as much
+        set view_references [references [file join $out $level view_${corner}_$mode.log]]
+        set flat_references [references [file join $out $level flat_${corner}_$mode.log]]
+        dict for {clock reference} $view_references {
+          if {[dict exists $flat_references $clock] && [dict get $flat_references $clock] ne $reference} {
+            puts "NOTE $level $mode $corner: the top's $clock budgets count from $reference in the view session\
+              and from [dict get $flat_references $clock] flat"
           }
-          incr index
+        }
+
+        foreach check {setup hold} {
+          set name "$level $mode $corner $check"
+          set groups {}
+          set failed {}
+          set one_sided {}
+          dict for {pin values} $view {
+            if {![dict exists $flat $pin]} continue
+            set view_slack [dict get $values $check]
+            set flat_slack [dict get $flat $pin $check]
+            set group [regsub {^u_tile\d+/} [regsub {\[\d+\]$} $pin {}] {}]
+            if {$view_slack eq "-" && $flat_slack eq "-"} {
+              dict lappend groups $group [list $pin - - - unconstrained]
+              continue
+            }
+            if {$view_slack eq "-" || $flat_slack eq "-"} {
+              lappend one_sided "$pin is constrained in one session only (view $view_slack, flat $flat_slack)"
+              dict lappend groups $group [list $pin $view_slack $flat_slack - one-sided]
+              continue
+            }
+            set difference [expr {$view_slack - $flat_slack}]
+            set state ok
+            if {$difference < -$pessimistic_bound} {
+              set state pessimistic
+            } elseif {$difference > $optimistic_bound} {
+              set state optimistic
+            }
+            if {$state ne "ok"} {
+              lappend failed [list $pin $view_slack $flat_slack $difference \
+                [dict get $values ${check}_value] [dict get $flat $pin ${check}_value]]
+            }
+            dict lappend groups $group [list $pin $view_slack $flat_slack $difference $state]
+          }
+
+          # one row a port group, at the pin furthest outside the bound
+          puts ""
+          puts "$name (ps; difference is view minus flat, bound -$pessimistic_bound to +$optimistic_bound)"
+          puts [format "%-16s %-24s %9s %9s %10s %6s %12s %11s" group "worst pin" view flat difference pins pessimistic optimistic]
+          foreach group [lsort [dict keys $groups]] {
+            set rows [dict get $groups $group]
+            set timed [lsearch -all -inline -not -exact -index 3 $rows -]
+            set pessimistic [llength [lsearch -all -exact -index 4 $rows pessimistic]]
+            set optimistic [llength [lsearch -all -exact -index 4 $rows optimistic]]
+            if {[llength $timed]} {
+              set worst [lindex [lsort -decreasing -command by_excess $timed] 0]
+              lassign $worst pin view_slack flat_slack difference
+              set difference [format %+.2f $difference]
+            } else {
+              lassign [lindex $rows 0] pin
+              lassign {- - -} view_slack flat_slack difference
+            }
+            set untimed [expr {[llength $rows] - [llength $timed]}]
+            set note [expr {$untimed ? "  $untimed unconstrained or one-sided" : ""}]
+            puts [format "%-16s %-24s %9s %9s %10s %6d %12d %11d%s" $group $pin $view_slack $flat_slack \
+              $difference [llength $rows] $pessimistic $optimistic $note]
+            puts $summary [join [list $level $corner $mode $check $group $pin $view_slack $flat_slack \
+              $difference [llength $rows] $pessimistic $optimistic $untimed] \t]
+          }
+
+          set findings {}
+          foreach row [lsort -decreasing -command by_excess $failed] {
+            lassign $row pin view_slack flat_slack difference view_value flat_value
+            lappend findings [format "%s view %s flat %s difference %+.2f ps (through the boundary, view %s flat %s)" \
+              $pin $view_slack $flat_slack $difference $view_value $flat_value]
+          }
+          report $name $one_sided "pins constrained in one session only"
+          report $name $findings "pins outside the bound"
         }
       }
-      if {$state eq "fail"} { lappend failed [list $pin $view_slack $flat_slack $difference] }
-      dict lappend groups $group [list $pin $view_slack $flat_slack $difference $state]
     }
-    dict for {pin values} $flat {
-      if {![dict exists $view $pin]} { problem "$name: $pin is in the flat session only" }
-    }
-
-    # one row a port, at the bit and tile with the largest difference
-    puts ""
-    puts "$name (ps, without reconvergence credit; difference is view minus flat, limit $limit)"
-    puts [format "%-26s %9s %9s %11s  %-8s %s" path view flat difference state "pins (failed)"]
-    foreach group [lsort [dict keys $groups]] {
-      set rows [dict get $groups $group]
-      set worst [lindex [lsort -real -decreasing -command {apply {{a b} {
-        expr {abs([lindex $a 3]) < abs([lindex $b 3]) ? -1 : abs([lindex $a 3]) > abs([lindex $b 3])}
-      }}} $rows] 0]
-      lassign $worst pin view_slack flat_slack difference
-      set count [llength [lsearch -all -index 4 $rows fail]]
-      set state [expr {$count ? "fail" : [lsearch -exact -index 4 $rows traced] >= 0 ? "traced" : "ok"}]
-      puts [format "%-26s %9s %9s %11s  %-8s %d (%d)" $pin $view_slack $flat_slack \
-        [format %+.1f $difference] $state [llength $rows] $count]
-    }
-    foreach row [lrange [lsort -real -index 3 $failed] 0 9] {
-      lassign $row pin view_slack flat_slack difference
-      problem [format "%s: %s view %s flat %s difference %+.1f ps" $name $pin $view_slack $flat_slack $difference]
-    }
-    if {[llength $failed] > 10} { problem "$name: [expr {[llength $failed] - 10}] more pins differ by over $limit ps" }
   }
-
-  # a traced row that matches nothing is stale
-  foreach row $traced {
-    lassign $row check pattern lowest highest reason used
-    if {!$used} { problem "traced row '$check $pattern' matches no difference over $limit ps" }
-  }
+  close $summary
+  puts ""
   puts "DONE compare $problems problems"
   exit
 }
 
-# a session: cell libraries of one corner, the SRAM, and in the view session the tile's Liberty view
+# a session: one level, corner and mode, timed through the views or flat
+set root $::env(PROJECT_ROOT)
+set level $::env(VIEW_LEVEL)
 set corner $::env(VIEW_CORNER)
-set process [dict get {slow SS fast FF} $corner]
+set mode $::env(VIEW_MODE)
+set process [dict get {slow SS typical TT fast FF} $corner]
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
+
+# cell libraries, the sequential ones with the clock gates mended as flat timing reads them
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
 suppress_msg 1212
 foreach vt {LVT RVT SLVT} {
@@ -145,12 +194,11 @@ foreach vt {LVT RVT SLVT} {
     asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
     asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
     asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
-    asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
-    asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib] {
+    asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
     read_liberty $lib_dir/$file
   }
+  read_liberty [file join $::env(VIEW_MENDED) asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib]
 }
-read_liberty $lib_dir/fakeram_256x64.lib
 
 proc read_parasitics {file path} {
   if {![file exists $file]} { error "no SPEF $file" }
@@ -172,8 +220,10 @@ proc read_parasitics {file path} {
   sta::set_path_divider /
 }
 
-if {$role eq "view"} {
-  read_liberty $::env(TILE_VIEW)
+# netlists and parasitics
+if {$role eq "view" && $level eq "rcu_tile"} {
+  read_liberty $lib_dir/fakeram_256x64.lib
+  read_liberty $::env(VIEW_LIBERTY)
   read_verilog $::env(TOP_NETLIST)
   link_design rcu_top
   foreach tile $tiles {
@@ -182,7 +232,22 @@ if {$role eq "view"} {
     }
   }
   read_parasitics [file join $::env(TOP_PARASITICS) $process.spef] ""
+} elseif {$role eq "view"} {
+  # the wrapper has no wires, so this session reads no SPEF
+  read_liberty $::env(VIEW_LIBERTY)
+  read_verilog $::env(VIEW_WRAPPER)
+  link_design rcu_top_context
+  set block [get_cells u_block]
+  if {[get_property $block ref_name] ne "rcu_top" || ![$block is_leaf]} {
+    error "u_block is not linked to the view"
+  }
+  foreach port [get_ports *] {
+    if {[get_pins -quiet u_block/[get_full_name $port]] eq ""} {
+      error "the view has no pin for port [get_full_name $port]"
+    }
+  }
 } elseif {$role eq "flat"} {
+  read_liberty $lib_dir/fakeram_256x64.lib
   read_verilog $::env(TILE_NETLIST)
   read_verilog $::env(TOP_NETLIST)
   link_design rcu_top
@@ -197,65 +262,166 @@ if {$role eq "view"} {
   error "unknown role $role"
 }
 
-# constraints as sign-off reads them
-set mode func
+# constraints: the top's own for the tiles, the chip's side of the ports for the top
 set ::clock_tree_built 1
-source $::env(VIEW_SDC)
+if {$level eq "rcu_tile"} {
+  source [file join $root constraints rcu_top.$mode.sdc]
+} else {
+  set ::context_corner $corner
+  source [file join $root constraints rcu_top.context.sdc]
+}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
 sta::set_analysis_type_cmd on_chip_variation
 
-# Reconvergence credit is turned off in both sessions. With it on, the flat slack that OpenSTA keeps at a
-# pin inside a tile read up to 13 ps above that of the worst path through the pin, and a search per pin
-# would take a quarter of an hour a corner. Both paths share the same top clock tree, so the credit
-# cancels in the difference, and every slack here is that much below sign-off's.
+# Reconvergence credit is off in both sessions, as it was when the views were written. With it on, the
+# slack that OpenSTA keeps at a pin inside a block can lie above that of the worst path through the pin.
 sta::set_crpr_enabled 0
+sta::find_requireds
 
-# worst slack of the leaf pins given, skipping the tile's own
-proc worst {pins tile kind} {
-  set slack INF
-  foreach pin $pins {
-    if {![$pin is_leaf] || [string match $tile/* [get_full_name $pin]]} continue
-    set value [get_property $pin slack_$kind]
-    if {[string is double -strict $value] && abs($value) < 1e6 && ($slack eq "INF" || $value < $slack)} {
-      set slack $value
-    }
+# the top's port budgets count from one register, which each session picks by its own mean arrival
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock register
+    set pin $::clock_arrival::chosen($key)
+    puts [format "REFERENCE %s %s early %s late %s" $clock $register \
+      [ps [get_property $pin arrival_min_rise]] [ps [get_property $pin arrival_max_rise]]]
   }
-  return $slack
 }
 
-# slack through each boundary pin: at an input, the view's check at the pin, or the worst of the
-# tile's first cells on the flat netlist; at an output, the worst of the top's loads on its net
-set channel [open [file join $out ${role}_$corner.tsv] w]
-puts $channel "pin\tdirection\tsetup\thold\tslew"
-set count 0
-foreach tile $tiles {
-  foreach pattern $boundary {
-    foreach pin [get_pins $tile/$pattern] {
-      set name [get_full_name $pin]
-      set direction [get_property $pin direction]
-      set slew -
-      if {$direction eq "input"} {
-        if {$role eq "view"} {
-          set setup [get_property $pin slack_max]
-          set hold [get_property $pin slack_min]
-          set slew [ps [sta::time_sta_ui [[lindex [$pin vertices] 0] slew rise max]]]
-        } else {
-          set inside [get_pins -of_objects [get_nets $name]]
-          set setup [worst $inside "" max]
-          set hold [worst $inside "" min]
-        }
-      } else {
-        set outside [get_pins -of_objects [get_nets -of_objects $pin]]
-        set setup [worst $outside $tile max]
-        set hold [worst $outside $tile min]
+# leaf pins that stand for a boundary pin: the pin itself on a view, and on a flat tile the first
+# cells inside at an input or the driver inside at an output
+proc stand_ins {pin direction} {
+  if {[$pin is_leaf] || [$pin is_top_level_port]} { return [list $pin] }
+  set net [get_nets -quiet [get_full_name $pin]]
+  if {$net eq ""} { error "no net inside for [get_full_name $pin]" }
+  set found {}
+  foreach inside [get_pins -quiet -of_objects $net] {
+    if {[$inside is_leaf] && [get_property $inside direction] eq $direction} { lappend found $inside }
+  }
+  return $found
+}
+
+# The path of least slack through the pins, or none. OpenSTA leaves the required time at zero where no
+# endpoint lies behind a pin (an unread port, a constant), so such a path counts as no constraint.
+proc worst_path {pins side} {
+  set worst ""
+  set least 1e30
+  foreach pin $pins {
+    foreach vertex [$pin vertices] {
+      set path [sta::vertex_worst_slack_path $vertex $side]
+      if {$path eq "NULL" || [$path required] == 0.0} continue
+      set slack [$path slack]
+      if {abs($slack) < 1e-3 && $slack < $least} {
+        set least $slack
+        set worst $path
       }
-      puts $channel [join [list $name $direction [ps $setup] [ps $hold] $slew] \t]
-      incr count
     }
   }
+  return $worst
+}
+
+proc path_clock {path} {
+  if {[regexp {^\S+ \S+ \S+ (\S+) [v^] } [$path tag] -> clock] && [sta::find_clock $clock] ne "NULL"} {
+    return $clock
+  }
+  return ""
+}
+
+# early and late arrival of the clock's rise at the block's clock pin
+set clock_arrivals {}
+proc clock_arrival {pin clock} {
+  set block [expr {$::level eq "rcu_tile" ? [regsub {/[^/]+$} [get_full_name $pin] {}] : "u_block"}]
+  if {[dict exists $::clock_arrivals $block,$clock]} { return [dict get $::clock_arrivals $block,$clock] }
+  if {$::level eq "rcu_tile"} {
+    set leaves [stand_ins [get_pins $block/clk] input]
+  } elseif {$::role eq "view"} {
+    set leaves [get_pins u_block/$clock]
+  } else {
+    set leaves {}
+    foreach load [get_pins -of_objects [get_nets $clock]] {
+      if {[$load is_leaf] && [get_property $load direction] eq "input"} { lappend leaves $load }
+    }
+  }
+  if {![llength $leaves]} { error "no clock pin of $clock for [get_full_name $pin]" }
+  set early 1e30
+  set late -1e30
+  foreach leaf $leaves {
+    set early [expr {min($early, [get_property $leaf arrival_min_rise])}]
+    set late [expr {max($late, [get_property $leaf arrival_max_rise])}]
+  }
+  dict set ::clock_arrivals $block,$clock [list $early $late]
+  return [list $early $late]
+}
+
+# the pins: every tile boundary pin but the clock and scan_en, or every top port but the clocks
+# the tile's view lists its supply pins as inputs, and they are left out
+if {$level eq "rcu_tile"} {
+  set boundary {}
+  foreach tile $tiles {
+    foreach pin [get_pins $tile/*] {
+      if {[regexp {/(clk|scan_en|VDD|VSS)$} [get_full_name $pin]]} continue
+      lappend boundary $pin
+    }
+  }
+} else {
+  set boundary {}
+  foreach port [get_ports *] {
+    if {[get_full_name $port] in {clk apb_pclk}} continue
+    lappend boundary [sta::get_port_pin $port]
+  }
+}
+
+# slack at each pin, and the value through the boundary: at an input the check that the pin sees,
+# counted from the clock at the block's pin, and at an output the clock to output delay
+set uncertainty {setup 28 hold 8}
+set channel [open [file join $out $level ${role}_${corner}_$mode.tsv] w]
+puts $channel [join {pin direction clock setup hold setup_value hold_value} \t]
+set count 0
+set constrained 0
+foreach pin $boundary {
+  set name [get_full_name $pin]
+  set direction [get_property $pin direction]
+  set leaves [stand_ins $pin $direction]
+  set row [list $name $direction]
+  set clocks {}
+  set slacks {}
+  set values {}
+  foreach {side check} {max setup min hold} {
+    set path [worst_path $leaves $side]
+    if {$path eq ""} {
+      lappend slacks -
+      lappend values -
+      continue
+    }
+    lappend slacks [ps [sta::time_sta_ui [$path slack]]]
+    set clock [path_clock $path]
+    if {$clock eq ""} {
+      lappend values -
+      continue
+    }
+    lappend clocks $clock
+    lassign [clock_arrival $pin $clock] early late
+    set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+    set required [sta::time_sta_ui [$path required]]
+    set arrival [sta::time_sta_ui [$path arrival]]
+    if {$direction eq "input" && $check eq "setup"} {
+      lappend values [ps [expr {$early + $period - [dict get $uncertainty setup] - $required}]]
+    } elseif {$direction eq "input"} {
+      lappend values [ps [expr {$required - $late - [dict get $uncertainty hold]}]]
+    } elseif {$check eq "setup"} {
+      lappend values [ps [expr {$arrival - $late}]]
+    } else {
+      lappend values [ps [expr {$arrival - $early}]]
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  lappend row [expr {[llength $clocks] ? [join $clocks ,] : "-"}] {*}$slacks {*}$values
+  puts $channel [join $row \t]
+  incr count
+  if {[lsearch -exact -not $slacks -] >= 0} { incr constrained }
 }
 close $channel
-if {$count == 0} { error "no boundary pin found" }
-puts "DONE $role $corner $count pins"
+if {$constrained == 0} { error "no constrained pin among $count" }
+puts "DONE $level $role $corner $mode $count pins, $constrained constrained"
