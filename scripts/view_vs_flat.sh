@@ -16,6 +16,7 @@ export TOP_PARASITICS=${TOP_PARASITICS:-$root/build/signoff/rcu_top/parasitics}
 tile_views=${TILE_VIEW_PATTERN:-"$root/build/flow/rcu_tile/views/rcu_tile_{corner}.lib"}
 top_views=${TOP_VIEW_PATTERN:-"$root/build/flow/rcu_top/views/rcu_top_{corner}_{mode}.lib"}
 
+# tables, logs and the compare
 out=${VIEW_OUT:-$root/build/checks/view_vs_flat}
 # sessions at a time, and threads in each
 parallel=${JOBS:-4}
@@ -99,9 +100,13 @@ if [ "$action" = selftest ]; then
     cp "$run/$level/flat_${corner}_$mode.tsv" "$folder/$level/"
     cp "$run/$level/view_${corner}_$mode.tsv" "$folder/against_views/$level/flat_${corner}_$mode.tsv"
   done
-  for file in "$wrapper" "$mended"; do
+  for file in "$wrapper" "$mended" "$run/views.sha256"; do
     [ -e "$file" ] || { echo "SELFTEST FAIL: no $file; run the check first"; exit 1; }
   done
+  if ! sha256sum --check --quiet "$run/views.sha256"; then
+    echo "SELFTEST FAIL: the views differ from those of the last run; run the check again"
+    exit 1
+  fi
 
   # Numbers are shifted only inside values() of constraint and cell_rise or cell_fall tables under a
   # check or an edge arc, over as many lines as the table takes. Index lines and transitions stay.
@@ -176,7 +181,9 @@ if [ "$action" = selftest ]; then
       END { exit !(timed > 0 && outside == timed) }' "$folder/against_views/summary.tsv" \
       || { echo "SELFTEST FAIL: the shift leaves $level pins inside the bound ($folder/against_views/compare.log)"; status=1; }
   done
-  grep -E "^FAIL " "$folder/compare.log" | head -6
+  for level in $levels; do
+    grep -E "^FAIL $level " "$folder/compare.log" | head -3
+  done
   if [ $status -eq 0 ]; then
     echo "SELFTEST PASS: views shifted by 20 ps fail at both levels"
   fi
@@ -204,6 +211,15 @@ done
 
 rm -rf "$out"
 mkdir -p "$out/rcu_tile" "$out/rcu_top" "$out/liberty"
+
+# the self-test shifts the same views that this run read
+for corner in $corners; do
+  for level in $levels; do
+    for mode in $modes; do
+      view_file "$level" "$corner" "$mode"
+    done
+  done
+done | sort -u | xargs sha256sum > "$out/views.sha256"
 
 # A clock gate whose SE is held at 1 (shift mode) passes no rising edge in OpenSTA, and its registers
 # would go untimed. The condition on the gate's falling arc is removed in a copy, as flat timing does.

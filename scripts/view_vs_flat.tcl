@@ -375,6 +375,7 @@ if {$level eq "rcu_tile"} {
 
 # slack at each pin, and the value through the boundary: at an input the check that the pin sees,
 # counted from the clock at the block's pin, and at an output the clock to output delay
+# clock uncertainty, as both sets of constraints give it
 set uncertainty {setup 28 hold 8}
 set channel [open [file join $out $level ${role}_${corner}_$mode.tsv] w]
 puts $channel [join {pin direction clock setup hold setup_value hold_value} \t]
