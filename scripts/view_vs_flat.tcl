@@ -153,7 +153,11 @@ if {$role eq "compare"} {
               lassign {- - -} view_slack flat_slack difference
             }
             set untimed [expr {[llength $rows] - [llength $timed]}]
-            set note [expr {$untimed ? "  $untimed unconstrained or one-sided" : ""}]
+            set note ""
+            foreach state {unconstrained one-sided} {
+              set count [llength [lsearch -all -exact -index 4 $rows $state]]
+              if {$count} { append note "  $count $state" }
+            }
             puts [format "%-16s %-24s %9s %9s %10s %6d %12d %11d%s" $group $pin $view_slack $flat_slack \
               $difference [llength $rows] $pessimistic $optimistic $note]
             puts $summary [join [list $level $corner $mode $check $group $pin $view_slack $flat_slack \
