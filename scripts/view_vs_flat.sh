@@ -165,12 +165,12 @@ if [ "$action" = selftest ]; then
     echo "SELFTEST FAIL: views shifted by 20 ps passed against flat timing ($folder/compare.log)"
     status=1
   fi
+  if grep -qE '^FAIL .*(no table|unparsed|empty table|session only|one session)' "$folder/compare.log"; then
+    echo "SELFTEST FAIL: the compare could not judge every pin ($folder/compare.log)"
+    status=1
+  fi
   compare "$folder/against_views" "$corner" "$mode"
   for level in $levels; do
-    if grep -qE '^FAIL .*(no table|unparsed|empty table|session only|one session)' "$folder/compare.log"; then
-      echo "SELFTEST FAIL: the compare could not judge every pin ($folder/compare.log)"
-      status=1
-    fi
     if ! grep -qE "^FAIL $level $mode $corner (setup|hold): " "$folder/compare.log"; then
       echo "SELFTEST FAIL: no $level pin outside the bound with the shifted view ($folder/compare.log)"
       status=1
