@@ -36,7 +36,8 @@ if {$corner eq "slow" && $view_mode ne "shift"} {
 set process [dict get {slow SS typical TT fast FF} $corner]
 set view_file $build_dir/views/$view_library.lib
 set covered [dict get {both "func and shift modes (scan_en free, every conditional check enabled)"
-  func "func mode (scan_en 0, scan ports untimed)" shift "shift mode (scan_en 1)"} $view_mode]
+  func "func mode (scan_en 0, scan ports untimed)"
+  shift "shift mode (scan_en free, as OpenSTA passes no edge through a clock gate held enabled with the kit's Liberty, so every conditional check of both modes is enabled)"} $view_mode]
 set view_header [join [list \
   "$design at $process ([dict get {slow "0.63 V, 100 C" typical "0.70 V, 25 C" fast "0.77 V, 0 C"} $corner]), $covered." \
   "Written by flow/view_liberty.tcl from $input_db with $parasitics, one corner in the session." \

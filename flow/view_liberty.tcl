@@ -90,8 +90,10 @@ proc view_derates {scale} {
   }
 }
 view_derates 1
-if {$view_mode in {func shift}} {
-  set_case_analysis [dict get {func 0 shift 1} $view_mode] [get_ports scan_en]
+# OpenSTA passes no edge through a clock gate that scan_en holds enabled with the kit's Liberty, so
+# shift mode leaves scan_en free, which enables every conditional check of both modes
+if {$view_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 sta::set_crpr_enabled 0
 

@@ -54,20 +54,6 @@ if {$role eq "compare"} {
     incr ::problems [llength $findings]
   }
 
-  # the register that the top's port budgets count from, as a session logged it
-  proc references {file} {
-    set found {}
-    if {![file exists $file]} { return $found }
-    set channel [open $file]
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^REFERENCE (\S+) (\S+) early (\S+) late (\S+)$} $line -> clock register early late]} {
-        dict set found $clock "$register (early $early, late $late)"
-      }
-    }
-    close $channel
-    return $found
-  }
-
   # rows ordered by how far their difference lies outside the bound
   proc by_excess {a b} {
     set left [expr {max(-[lindex $a 3] - $::pessimistic_bound, [lindex $a 3] - $::optimistic_bound)}]
@@ -91,16 +77,6 @@ if {$role eq "compare"} {
           if {![dict exists $flat $pin]} { lappend only "$pin is in the view session only" }
         }
         report "$level $mode $corner" $only "pins in one session only"
-
-        # the sessions can pick different registers, and paths through the top's ports then differ by as much
-        set view_references [references [file join $out $level view_${corner}_$mode.log]]
-        set flat_references [references [file join $out $level flat_${corner}_$mode.log]]
-        dict for {clock reference} $view_references {
-          if {[dict exists $flat_references $clock] && [dict get $flat_references $clock] ne $reference} {
-            puts "NOTE $level $mode $corner: the top's $clock budgets count from $reference in the view session\
-              and from [dict get $flat_references $clock] flat"
-          }
-        }
 
         foreach check {setup hold} {
           set name "$level $mode $corner $check"
@@ -266,14 +242,12 @@ if {$role eq "view" && $level eq "rcu_tile"} {
   error "unknown role $role"
 }
 
-# constraints: the top's own for the tiles, the chip's side of the ports for the top
+# Both levels are read in the chip's context of the top. The top's own constraints count its port
+# budgets from the register nearest the mean clock arrival, and that register differs between the
+# sessions when the tiles' registers are hidden in their views, which moved the scan paths by 8 ps.
 set ::clock_tree_built 1
-if {$level eq "rcu_tile"} {
-  source [file join $root constraints rcu_top.$mode.sdc]
-} else {
-  set ::context_corner $corner
-  source [file join $root constraints rcu_top.context.sdc]
-}
+set ::context_corner $corner
+source [file join $root constraints rcu_top.context.sdc]
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
@@ -283,16 +257,6 @@ sta::set_analysis_type_cmd on_chip_variation
 # slack that OpenSTA keeps at a pin inside a block can lie above that of the worst path through the pin.
 sta::set_crpr_enabled 0
 sta::find_requireds
-
-# the top's port budgets count from one register, which each session picks by its own mean arrival
-if {[array exists ::clock_arrival::chosen]} {
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $key ,] clock register
-    set pin $::clock_arrival::chosen($key)
-    puts [format "REFERENCE %s %s early %s late %s" $clock $register \
-      [ps [get_property $pin arrival_min_rise]] [ps [get_property $pin arrival_max_rise]]]
-  }
-}
 
 # leaf pins that stand for a boundary pin: the pin itself on a view, and on a flat tile the first
 # cells inside at an input or the driver inside at an output
