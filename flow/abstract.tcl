@@ -17,16 +17,21 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/views/$view_library.spef
-  read_spef $build_dir/views/$view_library.spef
+  proc view_parasitics {} {
+    read_spef $::build_dir/views/$::view_library.spef
+  }
   set parasitics "wires extracted from the routed database with the kit's RC rules"
 } else {
   # clock wires as the tile's tree was estimated
   if {$::clock_tree_built} {
     set_wire_rc -clock -layer M5
   }
-  estimate_parasitics -placement
+  proc view_parasitics {} {
+    estimate_parasitics -placement
+  }
   set parasitics "wires estimated from placement ($input_db), for early use only"
 }
+view_parasitics
 
 if {$corner eq "slow" && $view_mode ne "shift"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef

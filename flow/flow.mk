@@ -113,15 +113,20 @@ endef
 $(eval $(call flow_cts,rcu_tile))
 $(eval $(call flow_finish,rcu_tile))
 
+# view sessions of a level side by side, one corner and mode each with its own log; level, extra
+# environment, corner:mode list
+view_session = ( $(call flow_stage,$(1),flow/abstract.tcl,11_views_$(subst :,_,$(3)),$(2) \
+  CORNERS=$(word 1,$(subst :, ,$(3))) VIEW_MODE=$(word 2,$(subst :, ,$(3)))) ) & pids="$$pids $$!";
+view_sessions = pids=; $(foreach session,$(3),$(call view_session,$(1),$(2),$(session))) \
+  status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+
 # Tile views for the top, one corner a session, from the routed tile. Continuous integration takes
 # them from the placed tile (TILE_VIEW_DB=5_place.odb) to reach the top's synthesis in minutes, and
 # the choice is an input, so the views follow it.
 TILE_VIEW_DB ?= final.odb
 $(rcu_tile_BUILD)/views/rcu_tile.lef: $(call content,$(rcu_tile_BUILD)/$(TILE_VIEW_DB) $(rcu_tile_COMMON) \
   $(FLOW_ROOT)/flow/abstract.tcl $(FLOW_ROOT)/flow/view_liberty.tcl) $(call setting,TILE_VIEW_DB)
-	$(call stage,$(call flow_stage,rcu_tile,flow/abstract.tcl,11_views_slow,CORNERS=slow VIEW_DB=$(TILE_VIEW_DB)) && \
-	  $(call flow_stage,rcu_tile,flow/abstract.tcl,11_views_fast,CORNERS=fast VIEW_DB=$(TILE_VIEW_DB)) && \
-	  $(call flow_stage,rcu_tile,flow/abstract.tcl,11_views_typical,CORNERS=typical VIEW_DB=$(TILE_VIEW_DB)))
+	$(call stage,$(call view_sessions,rcu_tile,VIEW_DB=$(TILE_VIEW_DB),slow:both fast:both typical:both))
 
 # the Liberty views are written with the abstract
 rcu_tile_VIEWS := $(addprefix $(rcu_tile_BUILD)/views/rcu_tile,.lef _slow.lib _fast.lib)
@@ -219,12 +224,10 @@ rcu_top-picture: $(rcu_top_BUILD)/placed.png $(rcu_top_BUILD)/tile_placed.png
 rcu_top-clock-report: $(rcu_top_BUILD)/reports/6_cts.latency.txt
 
 # the top's own views for the chip that places it, from the routed top, one corner and mode a session
-top_view_session = $(call flow_stage,rcu_top,flow/abstract.tcl,11_views_$(word 1,$(1))_$(word 2,$(1)),$(rcu_top_ENV) \
-  CORNERS=$(word 1,$(1)) VIEW_MODE=$(word 2,$(1)) VIEW_DB=final.odb)
-rcu_top_VIEW_SESSIONS := slow:func slow:shift fast:func fast:shift typical:func typical:shift
 $(rcu_top_BUILD)/views/rcu_top.lef: $(call content,$(rcu_top_BUILD)/final.odb $(rcu_top_COMMON) $(FLOW_ROOT)/flow/abstract.tcl \
   $(FLOW_ROOT)/flow/view_liberty.tcl)
-	$(call stage,$(foreach session,$(rcu_top_VIEW_SESSIONS),$(call top_view_session,$(subst :, ,$(session))) &&) true)
+	$(call stage,$(call view_sessions,rcu_top,$(rcu_top_ENV) VIEW_DB=final.odb,slow:func fast:func typical:func) && \
+	  $(call view_sessions,rcu_top,$(rcu_top_ENV) VIEW_DB=final.odb,slow:shift fast:shift typical:shift))
 
 .PHONY: rcu_top-views
 rcu_top-views: $(rcu_top_BUILD)/views/rcu_top.lef

@@ -174,15 +174,26 @@ dict for {key values} $checks {
 }
 
 # clock-to-output arcs over the clock edge and the load, without derates, since the reader applies its own
+# A set_load on a port drops the parasitics of its net in OpenSTA once timing has been found, so the
+# wires are read again at every load, and every output net must show the same wire at each.
 view_derates 0
-set arcs {}
-foreach edge $clock_transitions {
-  set_input_transition $edge [get_ports $clock_ports]
-  foreach load $output_loads {
-    set_load $load [get_ports $outputs]
+set scene [sta::cmd_scene]
+set found {}
+set wires {}
+foreach load $output_loads {
+  set_load $load [get_ports $outputs]
+  view_parasitics
+  foreach edge $clock_transitions {
+    set_input_transition $edge [get_ports $clock_ports]
     searched
     foreach name $outputs {
       if {![dict exists $port_clock $name]} continue
+      set wire [expr {[[get_nets $name] capacitance $scene max] * 1e15 - $load}]
+      if {![dict exists $wires $name]} {
+        dict set wires $name $wire
+      } elseif {abs($wire - [dict get $wires $name]) > 0.01} {
+        error "$name shows [format %.3f $wire] fF of wire at a load of $load fF and [format %.3f [dict get $wires $name]] fF before"
+      }
       set pin [pin_of $name]
       set vertex [lindex [$pin vertices] 0]
       foreach rise_fall {rise fall} {
@@ -191,8 +202,23 @@ foreach edge $clock_transitions {
           if {![finite $arrival]} {
             error "$name has no $side $rise_fall arrival at a clock edge of $edge ps and a load of $load fF"
           }
-          dict lappend arcs [list $name $side delay $rise_fall] $arrival
-          dict lappend arcs [list $name $side slew $rise_fall] [sta::time_sta_ui [$vertex slew $rise_fall $side]]
+          dict set found [list $name $side delay $rise_fall $edge $load] $arrival
+          dict set found [list $name $side slew $rise_fall $edge $load] [sta::time_sta_ui [$vertex slew $rise_fall $side]]
+        }
+      }
+    }
+  }
+}
+set arcs {}
+foreach name $outputs {
+  if {![dict exists $port_clock $name]} continue
+  foreach side {max min} {
+    foreach kind {delay slew} {
+      foreach rise_fall {rise fall} {
+        foreach edge $clock_transitions {
+          foreach load $output_loads {
+            dict lappend arcs [list $name $side $kind $rise_fall] [dict get $found [list $name $side $kind $rise_fall $edge $load]]
+          }
         }
       }
     }
