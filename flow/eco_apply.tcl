@@ -163,7 +163,40 @@ if {[dict size $repairs]} {
   }
   global_route -end_incremental
   global_connect
-  detailed_route -output_drc $build_dir/reports/8_eco_route_drc.rpt -verbose 1
+
+  # The router can stop with DRT-1231 on a pin next to a new cell, on a net that was not touched.
+  # The nets of that pin's cell lose their wires too and the route runs again, up to three times.
+  # The message names the pin only in the log, so the stage's own log is read for it.
+  set log $build_dir/logs/8_eco_apply.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build_dir/reports/8_eco_route_drc.rpt -verbose 1} message]} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
+      error $message
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error "eco: DRT-1231 without a pin in $log"
+    }
+    set name [string map {"\\" ""} [lindex $pins end]]
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the pin $name"
+    }
+    global_route -start_incremental
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wires of [$net getName] removed for $name"
+      }
+    }
+    global_route -end_incremental
+  }
   if {![design_is_routed]} {
     error "eco: unrouted nets"
   }
