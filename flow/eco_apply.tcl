@@ -165,7 +165,7 @@ if {[dict size $repairs]} {
   global_connect
 
   # The router can stop with DRT-1231 on a pin next to a new cell, on a net that was not touched.
-  # The nets of that pin's cell lose their wires too and the route runs again, up to three times.
+  # That net loses its wires too and the route runs again, and after a second stop every signal net.
   # The message names the pin only in the log, so the stage's own log is read for it.
   set log $build_dir/logs/8_eco_apply.log
   for {set attempt 1} {1} {incr attempt} {
@@ -182,19 +182,31 @@ if {[dict size $repairs]} {
     if {![llength $pins]} {
       error "eco: DRT-1231 without a pin in $log"
     }
-    set name [string map {"\\" ""} [lindex $pins end]]
-    set inst [$block findInst [file dirname $name]]
+    # the database keeps the escaped name that the log prints
+    set name [lindex $pins end]
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
     if {$inst eq "NULL"} {
       error "eco: no cell for the pin $name"
     }
+    set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on the pin $name"
+    }
+    # first the pin's own net, then every signal net but the clock's, which keeps the guides
+    set nets [list [$iterm getNet]]
+    if {$attempt == 2} {
+      set nets [lmap net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set net
+      }]
+    }
     global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        puts "eco: wires of [$net getName] removed for $name"
       }
     }
+    puts "eco: DRT-1231 at $name, wires of [llength $nets] nets removed, route $attempt again"
     global_route -end_incremental
   }
   if {![design_is_routed]} {
