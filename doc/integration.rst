@@ -247,18 +247,225 @@ How the views were checked
 --------------------------
 
 The sign-off command compares each level's layout with its netlist, rule deck and constraints, and
-reads the top with the tile's LEF, GDS and Liberty at SS, TT and FF. The tile's Liberty views were
-also compared with flat timing of both routed netlists on the tile's boundary pins (the ``hold``,
-step, B-load and result inputs and the event outputs) at SS and FF (``scripts/view_vs_flat.sh``).
-They agree within 10 ps except where the model differs from the layout, and those differences are
-listed with their cause in ``scripts/view_vs_flat.traced``:
+reads the top with the tile's LEF, GDS and Liberty at SS, TT and FF. ``make view-vs-flat`` compares
+every Liberty view with flat timing of both routed netlists on the sign-off parasitics, at SS, TT
+and FF in functional and shift mode, against the bound of the plan (Timing views): at most 10 ps
+less slack through the view than flat, and at most 3 ps more, on every setup and hold check.
 
-- Input setup is taken at the views' 100 ps input limit, so a top that drives sharper edges reads
-  up to 28 ps less slack than flat timing gives.
-- Input hold is taken at an ideal edge, so a top reads up to 21 ps less hold slack.
-- Each clock-to-output arc holds the latest path, so a top reads hold at the event outputs up to
-  25 ps better at SS and 12 ps better at FF than flat timing. Hold on those paths must therefore be
-  judged flat or with that margin. In this design flat timing gives at least 40.9 ps there at FF.
+* The tile's view is read inside the routed top, and the slack of every tile boundary pin of the
+  eight copies (``hold``, ``rst``, step, B-load, result and scan inputs, event and scan outputs)
+  is compared with the worst slack of the tile's first cells (inputs) or of the top's loads
+  (outputs) in flat timing.
+* The top's view is read as the only cell of a wrapper with the top's ports and no wires, and the
+  slack at every port is compared with flat timing of the routed top.
+* Both sessions of a level read ``constraints/rcu_top.context.sdc``, which sets the chip's side of
+  the ports as assumed above: a BUFx8 driving each clock, a BUFx4 driving every other input,
+  10 fF on every output, and budgets counted from the engine target at the corner. The block's
+  own constraints count the budgets from the register nearest the mean clock arrival, and that
+  register is not the same when the tiles' registers are hidden in their views.
+* Reconvergence credit is off in both sessions, as it is when the views are written.
+
+The figures below come from run view-vs-flat-a3 (runs/views-1.1.rst, attempt 3): the views of
+the current scripts, written from the routed layouts of release 1.0 and judged against flat timing
+of the same layouts. A difference is view minus flat, so a positive one is optimistic. The first
+table of a level gives, for each group of pins, the lowest and the highest difference at the
+group's worst pin over the six corners and modes, and the number of pin checks outside the bound
+in all of them. The second gives the same by corner and mode. ``build/checks/view_vs_flat/summary.tsv``
+holds every group at every corner and mode.
+
+``rcu_tile`` (eight copies, 1,672 pins):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pins
+     - Setup (ps)
+     - Hold (ps)
+     - Pin checks outside
+   * - ``bload_*``
+     - +0.6 to +1.0
+     - -0.7 to -0.0
+     - none
+   * - ``cev_*``
+     - -0.7 to +0.9
+     - +0.4 to +1.3
+     - none
+   * - ``hold``
+     - +0.5 to +0.7
+     - -0.8 to -0.6
+     - none
+   * - ``parity_error``
+     - -0.4 to +0.4
+     - +0.4 to +0.6
+     - none
+   * - ``res_*``
+     - +0.7 to +1.0
+     - -0.7 to -0.4
+     - none
+   * - ``rev_*``
+     - -0.6 to +0.8
+     - +0.4 to +1.2
+     - none
+   * - ``rst``
+     - +0.5 to +0.7
+     - -0.7 to -0.6
+     - none
+   * - ``step_*``
+     - +0.5 to +1.0
+     - -0.7 to +0.1
+     - none
+   * - ``scan_in``
+     - +0.8 to +1.0
+     - -0.5 to -0.4
+     - none
+   * - ``scan_out``
+     - +1.2 to +2.2
+     - +0.3 to +1.3
+     - none
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 19 19 38
+
+   * - Corner
+     - Mode
+     - Setup (ps)
+     - Hold (ps)
+     - Pin checks outside
+   * - SS
+     - func
+     - -0.7 to +1.0
+     - -0.8 to +1.3
+     - none
+   * - SS
+     - shift
+     - -0.7 to +1.2
+     - -0.8 to +1.3
+     - none
+   * - TT
+     - func
+     - -0.5 to +1.0
+     - -0.7 to +0.8
+     - none
+   * - TT
+     - shift
+     - -0.5 to +1.8
+     - -0.7 to +0.8
+     - none
+   * - FF
+     - func
+     - -0.4 to +0.9
+     - -0.6 to +0.5
+     - none
+   * - FF
+     - shift
+     - -0.4 to +2.2
+     - -0.6 to +0.5
+     - none
+
+``rcu_top`` (772 ports):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pins
+     - Setup (ps)
+     - Hold (ps)
+     - Pin checks outside
+   * - ``a_*``
+     - -9.3 to -0.1
+     - +0.1 to +6.6
+     - 68
+   * - APB inputs
+     - +0.3 to +0.6
+     - -0.8 to -0.5
+     - none
+   * - APB outputs, ``irq``
+     - -0.8 to -0.5
+     - +0.4 to +0.7
+     - none
+   * - ``rst_n``, ``apb_presetn``
+     - -0.1 to +0.0
+     - \-
+     - none
+   * - ``b_*``
+     - -15.1 to -1.5
+     - +1.1 to +11.1
+     - 56
+   * - ``mis_*``
+     - -2.1 to -1.4
+     - +1.2 to +1.8
+     - none
+   * - ``res_*``
+     - -13.9 to -2.6
+     - +1.6 to +11.1
+     - 276
+   * - ``step_*``
+     - -1.9 to -0.1
+     - -0.2 to +1.1
+     - none
+   * - ``scan_in``
+     - -15.4 to -8.7
+     - +7.1 to +12.8
+     - 28
+   * - ``scan_out``
+     - -0.8 to +0.8
+     - +1.5 to +2.9
+     - none
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 19 19 38
+
+   * - Corner
+     - Mode
+     - Setup (ps)
+     - Hold (ps)
+     - Pin checks outside
+   * - SS
+     - func
+     - -15.1 to +0.6
+     - -0.8 to +11.1
+     - 74
+   * - SS
+     - shift
+     - -15.4 to +0.6
+     - -0.8 to +12.8
+     - 86
+   * - TT
+     - func
+     - -10.3 to +0.5
+     - -0.6 to +8.3
+     - 70
+   * - TT
+     - shift
+     - -11.5 to +0.5
+     - -0.6 to +9.8
+     - 80
+   * - FF
+     - func
+     - -7.9 to +0.3
+     - -0.5 to +6.6
+     - 56
+   * - FF
+     - shift
+     - -8.7 to +0.8
+     - -0.5 to +7.1
+     - 62
+
+What a view leaves out
+----------------------
+
+* Paths that stay inside the block, power and noise.
+* Uncertainty and reconvergence credit, which the reader adds.
+* The resistance of a long internal net behind an input pin. The pin is one capacitance and its
+  checks are taken from an ideal edge at the pin, so a driver outside reads a long net as a
+  lumped load. At the top's tap, result and scan inputs, whose nets run 20 to 23 fF across the
+  north tile row or along the west edge, this leaves the view outside the bound (see the table
+  above and ``signoff/pending``). Hold on those pins must be judged flat, or with the listed
+  margin.
 
 What was not checked
 ====================

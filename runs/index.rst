@@ -472,6 +472,46 @@ router's count. A dash means the stage was not reached.
      - 0
      - 3,446 tile, 3,235 top (logic)
      - ``release-1.0.rst`` (PASS at both levels, every own check passing)
+   * - view-vs-flat-a1
+     - both
+     - view against flat, 1.0 layouts
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``views-1.1.rst`` (attempt 1: release 1.0 views, 14,163 findings)
+   * - view-vs-flat-a2
+     - both
+     - view against flat, 1.0 layouts
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``views-1.1.rst`` (attempt 2: tile scan ports 8.5 to 9.8 ps from the reference register, top outputs 24.1 ps)
+   * - view-vs-flat-a3
+     - both
+     - view against flat, 1.0 layouts
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``views-1.1.rst`` (attempt 3: tile within -0.8 and +2.2 ps; top inputs on long nets to +12.8 ps hold)
+   * - top-dev-1.1
+     - rcu_top
+     - closing stage, sign-off macros and timing
+     - +27.3
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - \-
+     - ``views-1.1.rst`` (top rebuilt on the tile views of attempt 2; clocks fail on port skew at TT and FF)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and

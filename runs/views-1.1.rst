@@ -87,6 +87,61 @@ one corner in the session:
 * the tile's view for both modes, with ``scan_en`` free so that every conditional check of the
   scan flops is in the table, and the top's views one a mode.
 
-A first read of the new tile views with the release 1.0 comparison (SS and FF, functional mode,
-no allowance rows) gave every tile pin within 2.3 ps of flat timing: inputs +1.0 ps on setup and
--1.0 ps on hold, event outputs up to +2.3 ps on setup and -1.8 ps on hold.
+Attempts
+========
+
+Each attempt was judged by ``make view-vs-flat`` on the release 1.0 layouts (commit 654ab7f), with
+the sign-off command's netlists and SPEF, at SS, TT and FF in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - No.
+     - Views
+     - Result and cause
+   * - 1
+     - ``write_timing_model`` with patched input checks (release 1.0)
+     - 14,163 findings at both levels. Tile: inputs to -28.1 ps on setup and event outputs to
+       +26.1 ps on hold (causes above). Top: outputs to +46.8 ps on hold and -23.5 ps on setup, and
+       ``rst_n`` +428 ps, since its check counted the block's clock insertion against a bound that
+       ignores clock latency.
+   * - 2
+     - ``flow/view_liberty.tcl`` as first written
+     - Tile: every pin within the bound except the scan ports in shift mode, which read 8.5 to
+       9.8 ps optimistic because the top's own constraints count the port budgets from the
+       register nearest the mean clock arrival, and that register differed between the view and
+       the flat session. Both sessions now read the chip's context constraints. Top: the mismatch
+       outputs read up to 24.1 ps optimistic on setup and 22.7 ps pessimistic on hold. The
+       characterization set each output load with ``set_load``, and once timing had been found
+       OpenSTA dropped the SPEF of the port's net, so the arcs lost the 30 ps wire from the output
+       buffer to the north-edge pin (``mis_cols[26]``: 596.5 ps at 1, 3 and 6 fF alike, 618.3 ps
+       at 10 fF with the wire read again).
+   * - 3
+     - The same, with the wires read again after every load and each output net's wire
+       capacitance required to come back unchanged
+     - Tile: every pin within -0.8 and +2.2 ps. Top: outputs within 2.2 ps, and the APB, step
+       and reset inputs within 1 ps. The tap, result and scan inputs whose nets run 20 to 23 fF
+       across the north tile row or along the west edge stay outside: up to +12.8 ps on hold
+       (optimistic) and -15.4 ps on setup (pessimistic) at SS, +7.1 ps on hold at FF.
+
+The third attempt leaves one cause at the top, the input pin model. A Liberty input is one lumped
+capacitance, and its checks were taken from an ideal ramp at the pin. Driven by the context's
+BUFx4, ``b_data[29]`` (22.8 fF of routed net) reads its pin 26.6 ps after the driver's input and
+with a 56.2 ps edge through the view, and 40.2 ps and 67.8 ps in flat timing, where the driver
+sees the routed net. The pins outside the bound are listed in ``signoff/pending``. A pin
+capacitance taken as the effective capacitance that the integration notes' driver sees, or checks
+taken behind that driver, is the fix that was not made.
+
+Top rebuilt on the new tile views
+=================================
+
+The top's synthesis reads the tile's Liberty, so every top stage is redone when the tile's views
+change. A first rebuild of the top on the tile views of attempt 2 (run top-dev-1.1, the release 1.0
+tile layout) closed at +27.3 ps of setup and +4.8 ps of hold after the closing stage, with 0 router
+markers. Its sign-off timing (``--only macros,timing``) passed slack, corners, electrical and
+macros, and failed ``clocks`` on port skew: ``u_result_fold.port_data[335]`` was clocked 48.1 ps
+after the mean at TT and 54.2 ps at FF, against 47.15 ps. The stage into its leaf buffer
+``clkbuf_leaf_39_clock_tap_east_clk`` (wire and cell, 18 sinks, 18.6 fF) took 119.9 ps at FF, where
+the other stages of the east tap take 12 to 36 ps. In release 1.0 the port registers lay within
+26.8 ps of the mean.

@@ -17,21 +17,26 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Run re
 
 ## Status
 
-Both levels are **signed off**, and release 1.0 is built (runs/release-1.0.rst). One `make signoff` from an empty build folder at commit 19110f7
-(runs/closure-third-pass.rst) gave SIGNOFF PASS at `rcu_tile` and at `rcu_top`, and every project
-check passed except the view-against-flat report, whose table of traced differences was out of
-date. Commit 654ab7f wrote that table from the run's own figures, after which the report passed on
-the same build, and `signoff/pending` is empty. The tile's views are pessimistic at its inputs and
-optimistic on hold at its event outputs by up to 25 ps, which flat timing covers (doc/integration.rst,
-How the views were checked). The mutants that survive the benches are argued in doc/design_review.rst (rows M1 to M4).
+Release 1.0 is signed off at both levels (runs/release-1.0.rst). Release 1.1 is not made yet
+(runs/release-1.1.rst): its clean `make signoff` at commit 4f667b1 rebuilt the tile exactly and
+stopped in the top's closing stage, where the detailed router found no access point on a pin
+(DRT-1231). The closing stage now routes again in that case (commits e220cda and c256ec1), and
+release 1.1 needs one more clean run at the current commit.
+
+Release 1.1 replaces the timing views. Both levels' Liberty views are written by a project script
+(`flow/view_liberty.tcl`) and judged against flat timing of the routed netlists by
+`make view-vs-flat`, against the fixed bound of doc/plan.rst (Timing views). On the release 1.0
+layouts the tile's views meet it at every pin, corner and mode (-0.8 to +2.2 ps). The top's views
+meet it at its outputs and at the APB, step and reset inputs, and miss it at the tap, result and
+scan inputs whose nets run 20 to 23 fF inside the top (hold up to +12.8 ps optimistic, setup up to
+-15.4 ps pessimistic), which `signoff/pending` lists with their cause. The
+mutants that survive the benches are argued in doc/design_review.rst (rows M1 to M4).
 
 What stays open, with its figure and cause in the records named:
 
-- The tile's views take input checks at their 100 ps edge limit and one latest clock-to-output arc
-  per pin, so through them the top reads input slack up to 28 ps low and event-output hold up to
-  25 ps high at SS. Six event outputs also read setup 10.1 to 10.2 ps low at SS, a difference
-  whose cause beyond the one-table model was not isolated (runs/closure-third-pass.rst). Flat
-  timing of both netlists passes and is the judge of those paths.
+- The top's views at its long input nets, as above (`signoff/pending`, runs/views-1.1.rst).
+- Release 1.1 itself: one clean `make signoff` at the current commit, `signoff run --release` at
+  both levels and `make handoff`.
 - `crossings` lists the paths from `scan_in` to the tiles' chain heads in functional mode as
   listed, not verified.
 - The SRAMs are abstract models, so power and IR near them are estimates, and no dynamic IR,
@@ -42,10 +47,11 @@ its reason from the flat timing report: one hold register per tile (commit 3e155
 
 ## Targets and measured results
 
-The figures come from the `make signoff` run at commit 19110f7 with `FLOW_THREADS=12` and
-`SIGNOFF_THREADS=12`, from an empty build folder, and the release build at commit 654ab7f gave the
-same figures (runs/release-1.0.rst). Run names are rows of runs/index.rst. The tile's mutant
-figure is that of the release run at d42e572, with the extended holds case.
+The figures are still those of release 1.0: the `make signoff` run at commit 19110f7 with
+`FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder, repeated exactly by the
+release build at 654ab7f (runs/release-1.0.rst). Run names are rows of runs/index.rst. The tile's
+layout is unchanged since, and the top rebuilt on the new tile views has not been signed off yet
+(runs/release-1.1.rst).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -69,15 +75,16 @@ figure is that of the release run at d42e572, with the extended holds case.
 | Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (24,903 placed); top 17,338 (24,179 placed) | tile-signoff-3, top-signoff-3 (size) |
 | Power at TT, workload run | not specified | tile 3.85 mW; top 81.8 mW (SRAMs 39.9, tiles 30.8) | tile-signoff-3, top-signoff-3 (power) |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is this design at the commit that adds runs/release-1.0.rst. It was built by one
-`make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12` from an empty build folder at commit 654ab7f,
-which gave SIGNOFF PASS at both levels with every project check passing and repeated the figures
-above exactly. The later commits change no flow input. At commit d42e572, `signoff run --release`
-at both levels and the testbench on the routed netlists ran again on that build, with the holds
-case that b574e20 extended. `make handoff` writes the GDS, LEF, Liberty, netlists, SPEF and SDC
-into `build/handoff/`, and runs/release-1.0-manifest.tsv is the manifest of the release build.
+Each release is one `make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12` from a fresh clone with an
+empty build folder, then `signoff run --release` at both levels and `make handoff` on that build.
+`make handoff` writes the GDS, LEF, Liberty, netlists, SPEF and SDC into `build/handoff/`.
+
+| Release | Built at | What it holds | Result | Record |
+|---|---|---|---|---|
+| 1.0 | 654ab7f (`--release` at d42e572) | Both levels signed off; views from `write_timing_model` | SIGNOFF PASS at both levels, every project check passing | runs/release-1.0.rst, runs/release-1.0-manifest.tsv |
+| 1.1 | not made (clean run at 4f667b1 stopped at the top's closing stage) | Views written by `flow/view_liberty.tcl` and checked against flat timing; the top rebuilt on the tile's new views | open: the continued build's figures are in its record | runs/release-1.1.rst |
 
 ## Build and test
 
@@ -96,8 +103,9 @@ with pytest. Build output goes to `build/`.
 | `make rcu_tile-place`, `make rcu_top-place` | The flow of one level to placement; each stage has its own target |
 | `make stamp-check` | The content stamps of the flow on a dummy flow of two stages, and three broken copies of them that must fail |
 | `make rcu_tile-gds`, `make rcu_top-gds` | Each level through clock tree, routing, the closing stage (`flow/eco.tcl`), fill and GDS |
-| `make signoff` | Every level to GDS (stages whose inputs kept their content are not redone; from an empty `build/` all run), then the sign-off command at both levels and the project's own checks (`make own-checks`: flat timing, IR sum, SLVT share, scan shift, testbench and four-state runs on the final netlists, and the self-tests of the gate-level scripts) |
-| `make handoff` | GDS, abstract, Liberty per corner, netlists, sign-off SPEF per corner and effective SDC per mode and corner of both levels in `build/handoff/`, from the final results of `make signoff`, with `MANIFEST.tsv` (doc/integration.rst, Hand-off views) |
+| `make signoff` | Every level to GDS (stages whose inputs kept their content are not redone; from an empty `build/` all run), then the sign-off command at both levels and the project's own checks (`make own-checks`: flat timing, IR sum, SLVT share, scan shift, testbench and four-state runs on the final netlists, the timing views of both levels against flat timing, and the self-tests of the gate-level scripts and of the view check) |
+| `make view-vs-flat` | Every Liberty view of both levels against flat timing of the routed netlists at SS, TT and FF in both modes, against the bound of doc/plan.rst (Timing views), then the same check on views shifted by 20 ps, which must fail |
+| `make handoff` | GDS, abstract, Liberty per corner (the top's per corner and mode), netlists, sign-off SPEF per corner and effective SDC per mode and corner of both levels in `build/handoff/`, from the final results of `make signoff`, with `MANIFEST.tsv` (doc/integration.rst, Hand-off views) |
 
 `make test` is the test command; `.ci/run` installs pytest and calls it.
 
