@@ -118,7 +118,7 @@ $(eval $(call flow_finish,rcu_tile))
 view_session = ( $(call flow_stage,$(1),flow/abstract.tcl,11_views_$(subst :,_,$(3)),$(2) \
   CORNERS=$(word 1,$(subst :, ,$(3))) VIEW_MODE=$(word 2,$(subst :, ,$(3)))) ) & pids="$$pids $$!";
 view_sessions = pids=; $(foreach session,$(3),$(call view_session,$(1),$(2),$(session))) \
-  status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+  status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0
 
 # Tile views for the top, one corner a session, from the routed tile. Continuous integration takes
 # them from the placed tile (TILE_VIEW_DB=5_place.odb) to reach the top's synthesis in minutes, and
