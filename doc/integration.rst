@@ -273,6 +273,10 @@ group's worst pin over the six corners and modes, and the number of pin checks o
 in all of them. The second gives the same by corner and mode. ``build/checks/view_vs_flat/summary.tsv``
 holds every group at every corner and mode.
 
+On the top rebuilt on the new tile views (run view-vs-flat-b, with the flow's extraction) the
+figures are alike: the tile within -0.9 and +1.9 ps everywhere, and the top outside the bound at
+the same inputs and at ``res_valid``, with one scan output 0.07 ps over on hold.
+
 ``rcu_tile`` (eight copies, 1,672 pins):
 
 .. list-table::

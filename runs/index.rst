@@ -512,6 +512,36 @@ router's count. A dash means the stage was not reached.
      - 0
      - \-
      - ``views-1.1.rst`` (top rebuilt on the tile views of attempt 2; clocks fail on port skew at TT and FF)
+   * - release-1.1-a
+     - both
+     - make signoff from a fresh clone at 4f667b1; tile to views, top to its closing stage
+     - -15.4 top (routed, before the closing stage)
+     - -96.3 top
+     - -2.8 top
+     - 0
+     - 0
+     - \-
+     - ``release-1.1.rst`` (fail: DRT-1231 in the top's incremental route; tile repeated 1.0 exactly)
+   * - release-1.1-b
+     - both
+     - the same build continued at c256ec1 from the top's closing stage
+     - +13.4 top (before the delay cells)
+     - 0
+     - +0.3 top (before the delay cells)
+     - 0
+     - 37
+     - \-
+     - ``release-1.1.rst`` (fail: the retry routed with 37 markers at the clock roots; stopped before sign-off)
+   * - view-vs-flat-b
+     - both
+     - view against flat, layouts of release-1.1-b, flow extraction
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.1.rst`` (tile within -0.9 and +1.9 ps; top 464 findings at its long input nets; self-test pass)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and

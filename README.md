@@ -18,25 +18,29 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Run re
 ## Status
 
 Release 1.0 is signed off at both levels (runs/release-1.0.rst). Release 1.1 is not made yet
-(runs/release-1.1.rst): its clean `make signoff` at commit 4f667b1 rebuilt the tile exactly and
+(runs/release-1.1.rst). Its clean `make signoff` at commit 4f667b1 rebuilt the tile exactly and
 stopped in the top's closing stage, where the detailed router found no access point on a pin
-(DRT-1231). The closing stage now routes again in that case (commits e220cda and c256ec1), and
-release 1.1 needs one more clean run at the current commit.
+(DRT-1231). The closing stage now routes again in that case (commits e220cda and c256ec1), but on
+that build the retry ended with 37 spacing markers between the supply rails and the roots of the
+top's clock taps, whose cause is not found. The top built on the new tile views is therefore not
+signed off, and release 1.1 needs that fault closed and one more clean run.
 
 Release 1.1 replaces the timing views. Both levels' Liberty views are written by a project script
 (`flow/view_liberty.tcl`) and judged against flat timing of the routed netlists by
-`make view-vs-flat`, against the fixed bound of doc/plan.rst (Timing views). On the release 1.0
-layouts the tile's views meet it at every pin, corner and mode (-0.8 to +2.2 ps). The top's views
-meet it at its outputs and at the APB, step and reset inputs, and miss it at the tap, result and
-scan inputs whose nets run 20 to 23 fF inside the top (hold up to +12.8 ps optimistic, setup up to
--15.4 ps pessimistic), which `signoff/pending` lists with their cause. The
+`make view-vs-flat`, against the fixed bound of doc/plan.rst (Timing views). The tile's views meet
+it at every pin, corner and mode, on the release 1.0 layouts (-0.8 to +2.2 ps, run
+view-vs-flat-a3) and on the top rebuilt on them (-0.9 to +1.9 ps, run view-vs-flat-b). The top's
+views meet it at its outputs and at the APB, step and reset inputs, and miss it at the tap, result
+and scan inputs whose nets run 20 to 23 fF inside the top (hold up to +13.9 ps optimistic, setup up
+to -16.5 ps pessimistic), which `signoff/pending` lists with their cause. The
 mutants that survive the benches are argued in doc/design_review.rst (rows M1 to M4).
 
 What stays open, with its figure and cause in the records named:
 
 - The top's views at its long input nets, as above (`signoff/pending`, runs/views-1.1.rst).
-- Release 1.1 itself: one clean `make signoff` at the current commit, `signoff run --release` at
-  both levels and `make handoff`.
+- The top's closing stage on the rebuilt top: 37 markers after the retry (runs/release-1.1.rst).
+- Release 1.1 itself: one clean `make signoff` after that fix, `signoff run --release` at both
+  levels and `make handoff`.
 - `crossings` lists the paths from `scan_in` to the tiles' chain heads in functional mode as
   listed, not verified.
 - The SRAMs are abstract models, so power and IR near them are estimates, and no dynamic IR,
@@ -84,7 +88,7 @@ empty build folder, then `signoff run --release` at both levels and `make handof
 | Release | Built at | What it holds | Result | Record |
 |---|---|---|---|---|
 | 1.0 | 654ab7f (`--release` at d42e572) | Both levels signed off; views from `write_timing_model` | SIGNOFF PASS at both levels, every project check passing | runs/release-1.0.rst, runs/release-1.0-manifest.tsv |
-| 1.1 | not made (clean run at 4f667b1 stopped at the top's closing stage) | Views written by `flow/view_liberty.tcl` and checked against flat timing; the top rebuilt on the tile's new views | open: the continued build's figures are in its record | runs/release-1.1.rst |
+| 1.1 | not made (clean run at 4f667b1 stopped at the top's closing stage) | Views written by `flow/view_liberty.tcl` and checked against flat timing; the top rebuilt on the tile's new views | not signed off: the top's closing stage left 37 router markers; views judged, tile within the bound | runs/release-1.1.rst |
 
 ## Build and test
 
