@@ -212,6 +212,13 @@ if {[dict size $repairs]} {
   if {![design_is_routed]} {
     error "eco: unrouted nets"
   }
+  # the router ends without an error when markers stay, as the retry on the rebuilt top showed
+  set channel [open $build_dir/reports/8_eco_route_drc.rpt]
+  set markers [regexp -all {violation type:} [read $channel]]
+  close $channel
+  if {$markers} {
+    error "eco: $markers router markers left (reports/8_eco_route_drc.rpt)"
+  }
 }
 
 set channel [open $report.txt w]
