@@ -164,6 +164,24 @@ if {[dict size $repairs]} {
   global_route -end_incremental
   global_connect
 
+  # The tree builder gives each clock root net a non-default rule of double spacing. Routed in one
+  # pass those nets end clean, but this stage's route judged their wires at the cells' pins on M1
+  # and M2 against the rule again: on the top rebuilt on the new tile views it marked 36 spacing
+  # errors to the rails and neighbours that 60 iterations did not clear; release 1.0's closing stage
+  # had 35 M1 and M2 spacing markers in its second iteration (their nets not recorded) before it
+  # cleared them. With the rule taken off,
+  # that same database routed with 28, 1, 1 and then no markers, none of them at a clock net. The
+  # cause inside the router was not found. A wire added near these nets now keeps the kit's own
+  # spacing, which is what the sign-off rule deck checks.
+  set ruled_nets {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend ruled_nets [$net getName]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "eco: non-default rule taken off [llength $ruled_nets] clock nets: $ruled_nets"
+
   # The router can stop with DRT-1231 on a pin next to a new cell, on a net that was not touched.
   # That net loses its wires too and the route runs again, and after a second stop every signal net.
   # The message names the pin only in the log, so the stage's own log is read for it.
