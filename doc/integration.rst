@@ -265,17 +265,16 @@ less slack through the view than flat, and at most 3 ps more, on every setup and
   register is not the same when the tiles' registers are hidden in their views.
 * Reconvergence credit is off in both sessions, as it is when the views are written.
 
-The figures below come from run view-vs-flat-a3 (runs/views-1.1.rst, attempt 3): the views of
-the current scripts, written from the routed layouts of release 1.0 and judged against flat timing
-of the same layouts. A difference is view minus flat, so a positive one is optimistic. The first
-table of a level gives, for each group of pins, the lowest and the highest difference at the
-group's worst pin over the six corners and modes, and the number of pin checks outside the bound
-in all of them. The second gives the same by corner and mode. ``build/checks/view_vs_flat/summary.tsv``
-holds every group at every corner and mode.
+The figures below come from run view-vs-flat-c (runs/release-1.1.rst): the views of release 1.1,
+judged inside its release build against flat timing of the same layouts on the sign-off command's
+SPEF. A difference is view minus flat, so a positive one is optimistic. The first table of a level
+gives, for each group of pins, the lowest and the highest difference at the group's worst pin over
+the six corners and modes, and the number of pin checks outside the bound in all of them. The
+second gives the same by corner and mode. ``build/checks/view_vs_flat/summary.tsv`` holds every
+group at every corner and mode.
 
-On the top rebuilt on the new tile views (run view-vs-flat-b, with the flow's extraction) the
-figures are alike: the tile within -0.9 and +1.9 ps everywhere, and the top outside the bound at
-the same inputs and at ``res_valid``, with one scan output 0.07 ps over on hold.
+The same check on the release 1.0 layouts (run view-vs-flat-a3, runs/views-1.1.rst) gave the tile
+within -0.8 and +2.2 ps everywhere and the top outside the bound at the same inputs.
 
 ``rcu_tile`` (eight copies, 1,672 pins):
 
@@ -288,44 +287,44 @@ the same inputs and at ``res_valid``, with one scan output 0.07 ps over on hold.
      - Hold (ps)
      - Pin checks outside
    * - ``bload_*``
-     - +0.6 to +1.0
+     - +0.5 to +1.0
      - -0.7 to -0.0
      - none
    * - ``cev_*``
      - -0.7 to +0.9
-     - +0.4 to +1.3
+     - +0.5 to +1.4
      - none
    * - ``hold``
-     - +0.5 to +0.7
-     - -0.8 to -0.6
+     - +0.6 to +0.8
+     - -0.9 to -0.6
      - none
    * - ``parity_error``
-     - -0.4 to +0.4
-     - +0.4 to +0.6
+     - -0.4 to -0.0
+     - +0.4 to +1.1
      - none
    * - ``res_*``
-     - +0.7 to +1.0
+     - +0.7 to +0.9
      - -0.7 to -0.4
      - none
    * - ``rev_*``
-     - -0.6 to +0.8
-     - +0.4 to +1.2
+     - -0.6 to +0.7
+     - +0.4 to +1.3
      - none
    * - ``rst``
      - +0.5 to +0.7
      - -0.7 to -0.6
      - none
    * - ``step_*``
-     - +0.5 to +1.0
-     - -0.7 to +0.1
+     - +0.6 to +1.0
+     - -0.7 to +0.0
      - none
    * - ``scan_in``
-     - +0.8 to +1.0
+     - +0.8 to +0.9
      - -0.5 to -0.4
      - none
    * - ``scan_out``
-     - +1.2 to +2.2
-     - +0.3 to +1.3
+     - +1.2 to +1.9
+     - +0.4 to +1.4
      - none
 
 .. list-table::
@@ -340,32 +339,32 @@ the same inputs and at ``res_valid``, with one scan output 0.07 ps over on hold.
    * - SS
      - func
      - -0.7 to +1.0
-     - -0.8 to +1.3
+     - -0.9 to +1.4
      - none
    * - SS
      - shift
      - -0.7 to +1.2
-     - -0.8 to +1.3
+     - -0.9 to +1.4
      - none
    * - TT
      - func
-     - -0.5 to +1.0
+     - -0.6 to +1.0
      - -0.7 to +0.8
      - none
    * - TT
      - shift
-     - -0.5 to +1.8
+     - -0.6 to +1.6
      - -0.7 to +0.8
      - none
    * - FF
      - func
-     - -0.4 to +0.9
-     - -0.6 to +0.5
+     - -0.5 to +0.9
+     - -0.6 to +0.6
      - none
    * - FF
      - shift
-     - -0.4 to +2.2
-     - -0.6 to +0.5
+     - -0.5 to +1.9
+     - -0.6 to +0.6
      - none
 
 ``rcu_top`` (772 ports):
@@ -379,15 +378,15 @@ the same inputs and at ``res_valid``, with one scan output 0.07 ps over on hold.
      - Hold (ps)
      - Pin checks outside
    * - ``a_*``
-     - -9.3 to -0.1
-     - +0.1 to +6.6
-     - 68
+     - -13.6 to -0.3
+     - -0.0 to +11.6
+     - 56
    * - APB inputs
-     - +0.3 to +0.6
+     - +0.4 to +0.6
      - -0.8 to -0.5
      - none
    * - APB outputs, ``irq``
-     - -0.8 to -0.5
+     - -0.9 to -0.6
      - +0.4 to +0.7
      - none
    * - ``rst_n``, ``apb_presetn``
@@ -395,29 +394,29 @@ the same inputs and at ``res_valid``, with one scan output 0.07 ps over on hold.
      - \-
      - none
    * - ``b_*``
-     - -15.1 to -1.5
-     - +1.1 to +11.1
-     - 56
+     - -15.8 to -1.5
+     - +1.1 to +12.0
+     - 98
    * - ``mis_*``
-     - -2.1 to -1.4
-     - +1.2 to +1.8
+     - -2.2 to -1.6
+     - +1.3 to +1.8
      - none
    * - ``res_*``
-     - -13.9 to -2.6
-     - +1.6 to +11.1
-     - 276
+     - -13.4 to -7.4
+     - +6.1 to +11.4
+     - 284
    * - ``step_*``
-     - -1.9 to -0.1
-     - -0.2 to +1.1
+     - -2.5 to -0.0
+     - -0.3 to +1.4
      - none
    * - ``scan_in``
-     - -15.4 to -8.7
-     - +7.1 to +12.8
-     - 28
+     - -16.5 to -9.4
+     - +7.6 to +13.9
+     - 27
    * - ``scan_out``
-     - -0.8 to +0.8
-     - +1.5 to +2.9
-     - none
+     - -0.8 to +0.4
+     - +1.6 to +3.04
+     - 1 (``scan_out[35]``, SS, shift)
 
 .. list-table::
    :header-rows: 1
@@ -430,34 +429,34 @@ the same inputs and at ``res_valid``, with one scan output 0.07 ps over on hold.
      - Pin checks outside
    * - SS
      - func
-     - -15.1 to +0.6
-     - -0.8 to +11.1
-     - 74
+     - -15.8 to +0.6
+     - -0.8 to +12.0
+     - 87
    * - SS
      - shift
-     - -15.4 to +0.6
-     - -0.8 to +12.8
-     - 86
+     - -16.5 to +0.6
+     - -0.8 to +13.9
+     - 100
    * - TT
      - func
-     - -10.3 to +0.5
-     - -0.6 to +8.3
-     - 70
+     - -10.7 to +0.6
+     - -0.7 to +8.8
+     - 79
    * - TT
      - shift
-     - -11.5 to +0.5
-     - -0.6 to +9.8
-     - 80
+     - -12.7 to +0.6
+     - -0.7 to +10.6
+     - 89
    * - FF
      - func
-     - -7.9 to +0.3
-     - -0.5 to +6.6
-     - 56
+     - -8.5 to +0.4
+     - -0.5 to +6.7
+     - 53
    * - FF
      - shift
-     - -8.7 to +0.8
-     - -0.5 to +7.1
-     - 62
+     - -9.4 to +0.4
+     - -0.5 to +7.6
+     - 58
 
 What a view leaves out
 ----------------------
@@ -468,8 +467,8 @@ What a view leaves out
   checks are taken from an ideal edge at the pin, so a driver outside reads a long net as a
   lumped load. At the top's tap, result and scan inputs, whose nets run 20 to 23 fF across the
   north tile row or along the west edge, this leaves the view outside the bound (see the table
-  above and ``signoff/pending``). Hold on those pins must be judged flat, or with the listed
-  margin.
+  above and ``signoff/pending``): hold up to 13.9 ps optimistic at SS and 7.6 ps at FF. Hold on
+  those pins must be judged flat, or with that margin.
 
 What was not checked
 ====================

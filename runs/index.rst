@@ -542,7 +542,48 @@ router's count. A dash means the stage was not reached.
      - \-
      - \-
      - ``release-1.1.rst`` (tile within -0.9 and +1.9 ps; top 464 findings at its long input nets; self-test pass)
+   * - eco-ndr
+     - rcu_top
+     - closing stage alone on the routed database of release-1.1-a, clock roots' non-default rule off before its route
+     - +13.4 (before the delay cells)
+     - 0
+     - +0.3 (before the delay cells)
+     - 0
+     - 0
+     - \-
+     - ``release-1.1.rst`` (markers 28, 1, 1, 0; no DRT-1231 stop)
+   * - release-1.1-pre
+     - rcu_top
+     - finish, views and the sign-off checks that need no bench, on the database of eco-ndr
+     - +13.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,241 (logic)
+     - ``release-1.1.rst`` (every check run passed; goals not judged without the bench)
+   * - release-1.1
+     - both
+     - make signoff from a fresh clone at 9a87709, sign-off --release at 053614a
+     - +7.7 tile, +13.4 top
+     - 0
+     - +7.3 tile, +6.4 top
+     - 0
+     - 0
+     - 3,446 tile, 3,241 top (logic)
+     - ``release-1.1.rst`` (PASS at both levels and with --release; every own check passing but the view check, a listed miss)
+   * - view-vs-flat-c
+     - both
+     - view against flat, layouts of release-1.1, sign-off SPEF
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.1.rst`` (tile within -0.9 and +1.9 ps; top 466 findings at its long input nets and one scan output; self-test pass)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and
-``rcu_top_routed.png`` the routed top, both from the flow's image step, scaled down.
+``rcu_top_routed.png`` the routed top of release 1.1 (run release-1.1), both from the flow's
+image step, scaled down.

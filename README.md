@@ -17,30 +17,29 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Run re
 
 ## Status
 
-Release 1.0 is signed off at both levels (runs/release-1.0.rst). Release 1.1 is not made yet
-(runs/release-1.1.rst). Its clean `make signoff` at commit 4f667b1 rebuilt the tile exactly and
-stopped in the top's closing stage, where the detailed router found no access point on a pin
-(DRT-1231). The closing stage now routes again in that case (commits e220cda and c256ec1), but on
-that build the retry ended with 37 spacing markers between the supply rails and the roots of the
-top's clock taps, whose cause is not found. The top built on the new tile views is therefore not
-signed off, and release 1.1 needs that fault closed and one more clean run.
+Release 1.1 is signed off at both levels (runs/release-1.1.rst): one `make signoff` from a fresh
+clone of commit 9a87709 with an empty build folder gave SIGNOFF PASS at `rcu_tile` and `rcu_top`,
+`signoff run --release` passed at both levels at commit 053614a, and every project check passed
+but the view check at the top's long input nets, which is listed.
+Release 1.0 stays as it was released (runs/release-1.0.rst).
 
 Release 1.1 replaces the timing views. Both levels' Liberty views are written by a project script
 (`flow/view_liberty.tcl`) and judged against flat timing of the routed netlists by
 `make view-vs-flat`, against the fixed bound of doc/plan.rst (Timing views). The tile's views meet
-it at every pin, corner and mode, on the release 1.0 layouts (-0.8 to +2.2 ps, run
-view-vs-flat-a3) and on the top rebuilt on them (-0.9 to +1.9 ps, run view-vs-flat-b). The top's
-views meet it at its outputs and at the APB, step and reset inputs, and miss it at the tap, result
-and scan inputs whose nets run 20 to 23 fF inside the top (hold up to +13.9 ps optimistic, setup up
-to -16.5 ps pessimistic), which `signoff/pending` lists with their cause. The
-mutants that survive the benches are argued in doc/design_review.rst (rows M1 to M4).
+it at every pin, corner and mode (-0.9 to +1.9 ps, run view-vs-flat-c). The top's views meet it at
+its outputs and at the APB, step and reset inputs, and miss it at the tap, result and scan inputs
+whose nets run 20 to 23 fF inside the top (hold up to +13.9 ps optimistic, setup up to -16.5 ps
+pessimistic) and by 0.04 ps at one scan output, which `signoff/pending` lists with their cause.
+The top was rebuilt on the tile's new views; its closing stage now takes the clock tree's
+non-default rule off the clock roots before its incremental route, after that rule left 37 router
+markers in the first release attempt (runs/release-1.1.rst). The mutants that survive the benches
+are argued in doc/design_review.rst (rows M1 to M4).
 
 What stays open, with its figure and cause in the records named:
 
 - The top's views at its long input nets, as above (`signoff/pending`, runs/views-1.1.rst).
-- The top's closing stage on the rebuilt top: 37 markers after the retry (runs/release-1.1.rst).
-- Release 1.1 itself: one clean `make signoff` after that fix, `signoff run --release` at both
-  levels and `make handoff`.
+- Why the router, reading the routed top back, judged the clock roots' wires against their
+  non-default rule was not found; the closing stage works round it as described.
 - `crossings` lists the paths from `scan_in` to the tiles' chain heads in functional mode as
   listed, not verified.
 - The SRAMs are abstract models, so power and IR near them are estimates, and no dynamic IR,
@@ -51,33 +50,33 @@ its reason from the flat timing report: one hold register per tile (commit 3e155
 
 ## Targets and measured results
 
-The figures are still those of release 1.0: the `make signoff` run at commit 19110f7 with
-`FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder, repeated exactly by the
-release build at 654ab7f (runs/release-1.0.rst). Run names are rows of runs/index.rst. The tile's
-layout is unchanged since, and the top rebuilt on the new tile views has not been signed off yet
-(runs/release-1.1.rst).
+The figures are those of release 1.1: the `make signoff` run at commit 9a87709 with
+`FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder in a fresh clone (run
+release-1.1, runs/release-1.1.rst), and the `--release` runs on that build. Run names are rows of
+runs/index.rst. The tile's figures equal release 1.0's.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 32 products per term per cycle | 32.0 | top-signoff-3 (bench on RTL), scripts/netlist_bench.sh on the routed netlists |
-| Mismatch latency, no contention | at most 16 cycles | 10, with and without holds | top-signoff-3 (bench), scripts/netlist_bench.sh on the routed netlists |
-| Hold response | 1 cycle | 1 | top-signoff-3 (bench), scripts/netlist_bench.sh on the routed netlists |
-| Setup at SS, 943 ps, OCV 5%, 28 ps | slack >= 0 | tile +7.7 ps; top +16.9 ps; flat +7.7 ps | tile-signoff-3, top-signoff-3, flat-timing-3 |
-| Hold at SS, TT and FF | slack >= 0 | tile +7.3 ps; top +4.8 ps; flat +4.8 ps (func and shift, FF) | tile-signoff-3, top-signoff-3, flat-timing-3 |
-| Insertion from the corner pin | at most 600 ps | 484.2 ps at SS, 371.3 ps at TT, 310.4 ps at FF | flat-timing-3 |
-| Skew, flat | at most 100 ps | 76.1 ps at SS, 61.7 ps at TT, 56.7 ps at FF | flat-timing-3 |
-| Engine port registers | target 444/342/284 ps +- 50 ps | 409.0 to 460.6 ps at SS, 310.3 to 356.7 ps at TT, 254.3 to 300.6 ps at FF | flat-timing-3, target in doc/integration.rst |
-| SLVT share | at most 35% | tile 1.53%, top 0% | make slvt-final |
-| Tile utilization | 58% | 58% at the floorplan, 65.4% placed with the tree and repair | floorplan check, tile-signoff-3 |
-| Die area (outline goals) | tile 5,690 um2, top 79,300 um2 | tile 5,626.7 um2; top 78,545 um2 | tile-signoff-3, top-signoff-3 (goals) |
-| Channels between tiles | at most 12 um | 6.46 and 6.50 um | make rcu_top-check |
-| Outline aspect | about 1.3 | 319.68 x 245.70 um, 1.301 | make rcu_top-check |
-| Scan chains | at most 700 flops | tile 6 x 508/509; top 5 x 629/630 (clk) and 1 x 85 (apb_pclk); all 54 shift through the routed netlists | top-signoff-3 (scan), scripts/scan_shift.sh |
-| Static IR drop | 3% per rail (0.3% tile, 2.7% top) | tile 0.213% / 0.198%; top 1.466% / 1.614%; sum 1.679% / 1.812% | tile-signoff-3, top-signoff-3 (ir), scripts/ir_sum.py |
-| Coverage | 90% lines and branches | top 99.6% of lines, 99.3% of branches; tile 100% and 100% | tile-signoff-3, top-signoff-3 (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | top-signoff-3; tile release-1.0 (`--release` at d42e572) |
-| Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (24,903 placed); top 17,338 (24,179 placed) | tile-signoff-3, top-signoff-3 (size) |
-| Power at TT, workload run | not specified | tile 3.85 mW; top 81.8 mW (SRAMs 39.9, tiles 30.8) | tile-signoff-3, top-signoff-3 (power) |
+| Throughput | 32 products per term per cycle | 32.0 | release-1.1 (bench on RTL), scripts/netlist_bench.sh on the routed netlists |
+| Mismatch latency, no contention | at most 16 cycles | 10, with and without holds | release-1.1 (bench), scripts/netlist_bench.sh on the routed netlists |
+| Hold response | 1 cycle | 1 | release-1.1 (bench), scripts/netlist_bench.sh on the routed netlists |
+| Setup at SS, 943 ps, OCV 5%, 28 ps | slack >= 0 | tile +7.7 ps; top +13.4 ps; flat +7.7 ps | release-1.1 (sign-off, flat timing) |
+| Hold at SS, TT and FF | slack >= 0 | tile +7.3 ps; top +6.4 ps; flat +6.4 ps (func and shift, FF) | release-1.1 (sign-off, flat timing) |
+| Insertion from the corner pin | at most 600 ps | 477.6 ps at SS, 363.3 ps at TT, 303.0 ps at FF | release-1.1 (flat timing) |
+| Skew, flat | at most 100 ps | 73.7 ps at SS, 57.7 ps at TT, 53.3 ps at FF | release-1.1 (flat timing) |
+| Engine port registers | target 444/342/284 ps +- 50 ps | 405.8 to 456.7 ps at SS, 307.2 to 353.0 ps at TT, 251.2 to 294.7 ps at FF | release-1.1 (flat timing), target in doc/integration.rst |
+| SLVT share | at most 35% | tile 1.53%, top 0.26% | release-1.1 (make slvt-final) |
+| Tile utilization | 58% | 58% at the floorplan, 65.4% placed with the tree and repair | floorplan check, release-1.1 (sign-off) |
+| Die area (outline goals) | tile 5,690 um2, top 79,300 um2 | tile 5,626.7 um2; top 78,545 um2 | release-1.1 (goals) |
+| Channels between tiles | at most 12 um | 6.46 and 6.50 um | release-1.1 (make rcu_top-check) |
+| Outline aspect | about 1.3 | 319.68 x 245.70 um, 1.301 | release-1.1 (make rcu_top-check) |
+| Scan chains | at most 700 flops | tile 6 x 508/509; top 5 x 629/630 (clk) and 1 x 85 (apb_pclk); all 54 shift through the routed netlists | release-1.1 (scan), scripts/scan_shift.sh |
+| Static IR drop | 3% per rail (0.3% tile, 2.7% top) | tile 0.213% / 0.198%; top 1.419% / 1.556%; sum 1.632% / 1.753% | release-1.1 (ir), scripts/ir_sum.py |
+| Coverage | 90% lines and branches | top 99.6% of lines, 99.3% of branches; tile 100% and 100% | release-1.1 (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | release-1.1 (mutants) |
+| Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (24,903 placed); top 17,338 (24,218 placed) | release-1.1 (size) |
+| Power at TT, workload run | not specified | tile 3.85 mW; top 81.8 mW (SRAMs 39.9, tiles 30.8) | release-1.1 (power) |
+| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.9 to +1.9 ps; top -16.5 to +13.9 ps, 466 pin checks outside (listed) | view-vs-flat-c |
 
 ## Releases
 
@@ -88,7 +87,7 @@ empty build folder, then `signoff run --release` at both levels and `make handof
 | Release | Built at | What it holds | Result | Record |
 |---|---|---|---|---|
 | 1.0 | 654ab7f (`--release` at d42e572) | Both levels signed off; views from `write_timing_model` | SIGNOFF PASS at both levels, every project check passing | runs/release-1.0.rst, runs/release-1.0-manifest.tsv |
-| 1.1 | not made (clean run at 4f667b1 stopped at the top's closing stage) | Views written by `flow/view_liberty.tcl` and checked against flat timing; the top rebuilt on the tile's new views | not signed off: the top's closing stage left 37 router markers; views judged, tile within the bound | runs/release-1.1.rst |
+| 1.1 | 9a87709 (`--release` at 053614a) | Views written by `flow/view_liberty.tcl` and checked against flat timing at both levels; the top rebuilt on the tile's new views; the closing stage without the clock roots' non-default rule | SIGNOFF PASS at both levels, also with `--release`; every project check passing but the view check at the top's long input nets (listed in `signoff/pending`) | runs/release-1.1.rst, runs/release-1.1-manifest.tsv |
 
 ## Build and test
 
