@@ -22,11 +22,8 @@ if {$mode ne "flow"} {
 }
 
 # drivers and loads
-# views for the top are written without a driving cell, because write_timing_model would count its delay into every arc
-if {![info exists ::timing_model_view] || !$::timing_model_view} {
-  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-}
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 8 [all_outputs]
 
 set outside [at_mean_arrival clk]
@@ -53,14 +50,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # In functional mode scan_en holds every flop on its functional input, so a scan_in transition reaches no
 # register and nothing outside samples scan_out; the bench toggles scan_in in every functional run to show it.
 # The ports keep their real budget in shift mode. The flow's own mode cuts only their setup, so shift hold is repaired.
-# The views for the top are written in functional mode but keep the scan ports' hold, as the flow's mode does:
-# with both cut, the top never saw the hold checks at the tiles' chain heads, and flat shift timing missed
-# them by 10 ps at FF where the top's scan ports drive them over a short path.
-set timing_view [expr {[info exists ::timing_model_view] && $::timing_model_view}]
-if {$mode eq "func" && !$timing_view} {
+if {$mode eq "func"} {
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
-} elseif {$mode eq "flow" || $timing_view} {
+} elseif {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
 }

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] rcu_top.engine.tcl]
 set engine_insertion [dict get $engine_port_insertion $::context_corner target]
+set apb_insertion $::context_apb_insertion
 
 # core clock
 set core_period [dict get {func 943 shift 4000} $mode]
@@ -51,18 +52,19 @@ set_output_delay -clock clk -max [expr {470 - $engine_insertion}] [get_ports mis
 set_output_delay -clock clk -min [expr {-$engine_insertion}] [get_ports mis_*]
 
 # apb port and interrupt
-# The insertion target belongs to clk alone and none is agreed for apb_pclk, so the chip's APB
-# registers are taken at the ideal edge.
+# No insertion target is agreed for apb_pclk, so the chip's APB registers are taken at the mean
+# apb_pclk arrival at the block's own, as the block's constraints take them. The top's view hides
+# those registers, so the figure is measured once in the routed top and read by both sessions.
 set apb_budget [expr {0.5 * $apb_period}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set_input_delay -clock apb_pclk -max $apb_budget $apb_inputs
-set_input_delay -clock apb_pclk -min 0 $apb_inputs
-set_output_delay -clock apb_pclk -max $apb_budget $apb_outputs
-set_output_delay -clock apb_pclk -min 0 $apb_outputs
+set_input_delay -clock apb_pclk -max [expr {$apb_insertion + $apb_budget}] $apb_inputs
+set_input_delay -clock apb_pclk -min $apb_insertion $apb_inputs
+set_output_delay -clock apb_pclk -max [expr {$apb_budget - $apb_insertion}] $apb_outputs
+set_output_delay -clock apb_pclk -min [expr {-$apb_insertion}] $apb_outputs
 
 # scan chains, the last one in the apb domain
-# The clk chains count from the engine target like the other clk ports, and the apb chain from the ideal edge like the APB port.
+# The clk chains count from the engine target like the other clk ports, and the apb chain from the mean apb_pclk arrival like the APB port.
 set apb_chain 53
 set core_scan_inputs {}
 set core_scan_outputs {}
@@ -77,10 +79,10 @@ set_output_delay -clock clk -max [expr {$core_scan_budget - $engine_insertion}] 
 set_output_delay -clock clk -min [expr {-$engine_insertion}] $core_scan_outputs
 
 set apb_scan_budget [expr {0.4 * $apb_period}]
-set_input_delay -clock apb_pclk -max $apb_scan_budget [get_ports "scan_in\[$apb_chain\]"]
-set_input_delay -clock apb_pclk -min 0 [get_ports "scan_in\[$apb_chain\]"]
-set_output_delay -clock apb_pclk -max $apb_scan_budget [get_ports "scan_out\[$apb_chain\]"]
-set_output_delay -clock apb_pclk -min 0 [get_ports "scan_out\[$apb_chain\]"]
+set_input_delay -clock apb_pclk -max [expr {$apb_insertion + $apb_scan_budget}] [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay -clock apb_pclk -min $apb_insertion [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay -clock apb_pclk -max [expr {$apb_scan_budget - $apb_insertion}] [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay -clock apb_pclk -min [expr {-$apb_insertion}] [get_ports "scan_out\[$apb_chain\]"]
 
 # In functional mode scan_en holds every flop on its functional input, so a scan_in transition reaches
 # no register and nothing outside samples scan_out. The ports keep their budgets in shift mode.

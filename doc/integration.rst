@@ -260,9 +260,13 @@ less slack through the view than flat, and at most 3 ps more, on every setup and
   slack at every port is compared with flat timing of the routed top.
 * Both sessions of a level read ``constraints/rcu_top.context.sdc``, which sets the chip's side of
   the ports as assumed above: a BUFx8 driving each clock, a BUFx4 driving every other input,
-  10 fF on every output, and budgets counted from the engine target at the corner. The block's
-  own constraints count the budgets from the register nearest the mean clock arrival, and that
-  register is not the same when the tiles' registers are hidden in their views.
+  10 fF on every output, and the ``clk`` budgets counted from the engine target at the corner.
+  The APB ports, ``irq`` and scan chain 53 count theirs from the mean ``apb_pclk`` arrival at the
+  top's registers. A first session measures it at each corner and mode in the routed top with the
+  tile's views and the sign-off SPEF, and every session reads that figure, because the top's view
+  hides the registers. The block's own constraints count the budgets from the register nearest the
+  mean clock arrival, and that register is not the same when the tiles' registers are hidden in
+  their views.
 * Reconvergence credit is off in both sessions, as it is when the views are written.
 
 The figures below come from run view-vs-flat-c (runs/release-1.1.rst): the views of release 1.1,

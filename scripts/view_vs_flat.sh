@@ -39,9 +39,12 @@ process_of() {
 
 session() {
   local folder=$1 level=$2 role=$3 corner=$4 mode=$5
-  local log=$folder/$level/${role}_${corner}_$mode.log start=$SECONDS
+  local log=$folder/$level/${role}_${corner}_$mode.log start=$SECONDS liberty
+  liberty=$(view_file "$level" "$corner" "$mode")
+  # the top's APB clock is measured in the routed top with the tile's views
+  [ "$role" = insertion ] && liberty=$(view_file rcu_tile "$corner" "$mode")
   VIEW_OUT=$folder VIEW_LEVEL=$level VIEW_ROLE=$role VIEW_CORNER=$corner VIEW_MODE=$mode \
-    VIEW_LIBERTY=$(view_file "$level" "$corner" "$mode") VIEW_WRAPPER=$wrapper VIEW_MENDED=$mended \
+    VIEW_LIBERTY=$liberty VIEW_WRAPPER=$wrapper VIEW_MENDED=$mended VIEW_INSERTION=$insertion \
     sta -no_init -no_splash -threads "$threads" -exit scripts/view_vs_flat.tcl > "$log" 2>&1
   echo "WALL $(( SECONDS - start )) s" >> "$log"
 }
@@ -87,6 +90,7 @@ if [ "$action" = selftest ]; then
   folder=$run/selftest
   wrapper=$run/rcu_top_context.v
   mended=$run/liberty
+  insertion=$run/insertion
   rm -rf "$folder"
   mkdir -p "$folder/views" "$folder/against_views"
   for level in $levels; do
@@ -100,7 +104,7 @@ if [ "$action" = selftest ]; then
     cp "$run/$level/flat_${corner}_$mode.tsv" "$folder/$level/"
     cp "$run/$level/view_${corner}_$mode.tsv" "$folder/against_views/$level/flat_${corner}_$mode.tsv"
   done
-  for file in "$wrapper" "$mended" "$run/views.sha256"; do
+  for file in "$wrapper" "$mended" "$insertion" "$run/views.sha256"; do
     [ -e "$file" ] || { echo "SELFTEST FAIL: no $file; run the check first"; exit 1; }
   done
   if ! sha256sum --check --quiet "$run/views.sha256"; then
@@ -210,7 +214,7 @@ done
 [ $missing -eq 0 ] || exit 1
 
 rm -rf "$out"
-mkdir -p "$out/rcu_tile" "$out/rcu_top" "$out/liberty"
+mkdir -p "$out/rcu_tile" "$out/rcu_top" "$out/liberty" "$out/insertion"
 
 # the self-test shifts the same views that this run read
 for corner in $corners; do
@@ -266,6 +270,17 @@ if [ $(( available / 5 )) -lt "$parallel" ]; then
   parallel=$(( available / 5 > 0 ? available / 5 : 1 ))
   echo "$available GB available, $parallel sessions at a time"
 fi
+
+# The APB budgets of the context count from the mean apb_pclk arrival at the top's registers, which
+# the top's view hides. It is measured first, once a corner and mode, and every session reads it.
+insertion=$out/insertion
+measures=()
+for mode in $modes; do
+  for corner in $corners; do
+    measures+=("rcu_top insertion $corner $mode")
+  done
+done
+run_sessions "$out" "${measures[@]}" || exit 1
 
 # flat sessions first, since they take longest
 sessions=()

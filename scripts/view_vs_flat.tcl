@@ -201,7 +201,7 @@ proc read_parasitics {file path} {
 }
 
 # netlists and parasitics
-if {$role eq "view" && $level eq "rcu_tile"} {
+if {$role eq "insertion" || ($role eq "view" && $level eq "rcu_tile")} {
   read_liberty $lib_dir/fakeram_256x64.lib
   read_liberty $::env(VIEW_LIBERTY)
   read_verilog $::env(TOP_NETLIST)
@@ -247,11 +247,36 @@ if {$role eq "view" && $level eq "rcu_tile"} {
 # sessions when the tiles' registers are hidden in their views, which moved the scan paths by 8 ps.
 set ::clock_tree_built 1
 set ::context_corner $corner
+
+# The port delays move no clock, so the session that measures the mean apb_pclk arrival reads the
+# context with 0 in its place.
+set insertion_file [file join $::env(VIEW_INSERTION) apb_pclk_${corner}_$mode]
+if {$role eq "insertion"} {
+  set ::context_apb_insertion 0
+} else {
+  if {![file exists $insertion_file]} { error "no apb_pclk insertion $insertion_file" }
+  set channel [open $insertion_file]
+  set ::context_apb_insertion [string trim [read $channel]]
+  close $channel
+  if {![string is double -strict $::context_apb_insertion]} { error "unparsed apb_pclk insertion in $insertion_file" }
+}
 source [file join $root constraints rcu_top.context.sdc]
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
 sta::set_analysis_type_cmd on_chip_variation
+
+# mean apb_pclk arrival
+if {$role eq "insertion"} {
+  source /opt/signoff/sdc.tcl
+  set insertion [mean_clock_arrival apb_pclk]
+  if {$insertion <= 0} { error "no apb_pclk register reached" }
+  set channel [open $insertion_file w]
+  puts $channel [format %.2f $insertion]
+  close $channel
+  puts "DONE $level $role $corner $mode apb_pclk [format %.2f $insertion] ps"
+  exit
+}
 
 # Reconvergence credit is off in both sessions, as it was when the views were written. With it on, the
 # slack that OpenSTA keeps at a pin inside a block can lie above that of the worst path through the pin.

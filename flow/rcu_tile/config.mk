@@ -26,3 +26,6 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# no source paths in the netlist, so that it does not depend on where the project is checked out
+export SYNTH_REPEATABLE_BUILD = 1
