@@ -70,7 +70,8 @@ early-top: rcu_top-synth
 	cd $(ROOT) && signoff run signoff/rcu_top.toml --early $(rcu_top_NETLIST) -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/early_rcu_top
 
-floorplan-check: rcu_tile-check
+floorplan-check: rcu_tile-check rcu_top-check
+	cd $(ROOT) && scripts/check_floorplan_selftest.sh
 
 clean:
 	rm -rf $(ROOT)/build/*
@@ -83,7 +84,7 @@ clean:
 signoff:
 	rm -rf $(ROOT)/build/signoff $(ROOT)/build/checks
 	$(MAKE) -C $(ROOT) rcu_tile-gds rcu_tile-views rcu_tile-image rcu_tile-check
-	$(MAKE) -C $(ROOT) rcu_top-gds rcu_top-views rcu_top-image rcu_top-check rcu_top-clock-report
+	$(MAKE) -C $(ROOT) rcu_top-gds rcu_top-views rcu_top-image rcu_top-check rcu_top-final-check rcu_top-clock-report
 	cd $(ROOT) && status=0; \
 	  signoff run signoff/rcu_tile.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/rcu_tile || status=1; \
 	  signoff run signoff/rcu_top.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/rcu_top || status=1; \

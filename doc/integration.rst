@@ -60,7 +60,9 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's registers, which is the engine target of
 the table above within its tolerance. The block assumes a BUFx4 (LVT) driving each input and a
-10 fF load on each output, and every port meets exactly one buffer inside the block.
+10 fF load on each output. Every signal port but the clocks meets exactly one buffer inside the
+block, placed at the pin (doc/plan.rst, Floorplan), so that an input presents one buffer input and
+a short net, and an output is driven by one buffer beside it.
 
 .. list-table::
    :header-rows: 1

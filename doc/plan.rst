@@ -527,6 +527,38 @@ All engine interfaces (``a_``, ``b_``, ``step_``, ``res_``, ``mis_``) are on the
 band, some 80 um from the edge. APB, ``irq``, the scan ports and both resets are on the west edge,
 194 pins. ``clk`` is at the southwest corner.
 
+Every signal port but the clocks meets one buffer (``BUFx4``) placed at its pin, so that the chip
+sees one buffer input or output at each pin and the long nets across the north tile row lie
+inside the top, where its views include them. The buffers stand in two port strips of placement
+rows inside the margins: four rows (1.08 um) under the north edge, and a strip 1.89 um wide along
+the west edge from the south margin to the north one. Both strips keep clear of the tiles' 1.08 um
+halo, which lies 4.32 um from the die edge. The buffers are placed by script on the free sites
+nearest their pins before global placement. Every other site of the strips is filled with fixed
+tap cells two and three sites wide, so that no other cell is legalized there (the legalizer counts
+filler cells as free space). Repair may resize a port buffer or replace it with one of its own, so
+the buffers are placed again at their current size before every legalization. A cell that repair
+puts beside a port buffer is legalized into the band, up to 100 um away. The strips' rows carry the
+top grid's M1 and M2 followpin rails, which join its M5 straps like the band's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Derivation
+   * - north strip depth
+     - 579 ports of 0.378 um are 219 um of row, under one row of 318 um. Where pins stand at the
+       placer's minimum of 0.4 um, each needs 0.945 of its own width of row, so one row takes
+       most of them and a second row the ones that taps and site rounding push aside. Two more
+       rows leave room for buffers that repair enlarges: four rows, 1.08 um.
+   * - west strip width
+     - 195 ports along 244 um with pins at least 0.4 um apart need at most 0.68 buffers per row of
+       0.27 um. A row must still hold the largest buffer that repair may choose (``BUFx24``,
+       1.62 um) between its two end caps of 0.108 um, 1.836 um, so 35 sites, 1.89 um.
+   * - buffer reach
+     - A buffer stands within 5 um of its pin (centre to centre, x plus y), which the floorplan
+       check enforces on the placed top.
+
 Tiles route on M1 to M5 and carry their power grid on M5. The top routes on M1 to M7, over the
 tiles as well.
 

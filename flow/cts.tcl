@@ -185,7 +185,7 @@ proc balance {target} {
 balance $target
 
 # legalizing moves the delay buffers off the gates, so the branches are checked once more
-detailed_placement
+legalize
 branch_middles
 balance $target
 
@@ -217,7 +217,7 @@ for {set round 0} {$round < $cts_balance_rounds} {incr round} {
     break
   }
 }
-detailed_placement
+legalize
 
 # port budgets follow the tree, so the constraints are read again
 read_sdc $project_root/constraints/$design.flow.sdc

@@ -1,7 +1,7 @@
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

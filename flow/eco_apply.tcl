@@ -150,7 +150,7 @@ if {[dict size $repairs]} {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
+  legalize
   foreach inst $old_insts {
     $inst setPlacementStatus $status($inst)
   }
@@ -164,41 +164,41 @@ if {[dict size $repairs]} {
   global_route -end_incremental
   global_connect
 
-  # The tree builder gives each clock root net a non-default rule of double spacing. Routed in one
-  # pass those nets end clean, but this stage's route judged their wires at the cells' pins on M1
-  # and M2 against the rule again: on the top rebuilt on the new tile views it marked 36 spacing
-  # errors to the rails and neighbours that 60 iterations did not clear; release 1.0's closing stage
-  # had 35 M1 and M2 spacing markers in its second iteration (their nets not recorded) before it
-  # cleared them. With the rule taken off,
-  # that same database routed with 28, 1, 1 and then no markers, none of them at a clock net. The
-  # cause inside the router was not found. A wire added near these nets now keeps the kit's own
-  # spacing, which is what the sign-off rule deck checks.
-  set ruled_nets {}
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      lappend ruled_nets [$net getName]
-      $net setNonDefaultRule NULL
+  # The tree builder gives each clock root net a non-default rule of double spacing. The first route
+  # tapers those nets to the kit's spacing at their pins, but the taper is not kept in the database,
+  # so this route judged the read-back pin access at double spacing: on the top rebuilt on release
+  # 1.1's tile views it marked 36 such M1 and M2 errors that 60 iterations did not clear. The rule
+  # therefore keeps the kit's spacing on M1 to M3, where these nets only reach their pins, and its
+  # double spacing from M4 up, where they run.
+  set tech [$db getTech]
+  foreach rule [$block getNonDefaultRules] {
+    foreach name {M1 M2 M3} {
+      set layer [$tech findLayer $name]
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        $layer_rule setSpacing [$layer getSpacing]
+      }
     }
   }
-  puts "eco: non-default rule taken off [llength $ruled_nets] clock nets: $ruled_nets"
+  set ruled_nets [lmap net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    $net getName
+  }]
+  puts "eco: [llength $ruled_nets] nets keep their non-default rule from M4 up: $ruled_nets"
 
   # The router can stop with DRT-1231 on a pin next to a new cell, on a net that was not touched.
-  # That net loses its wires too and the route runs again, and after a second stop every signal net.
-  # The message names the pin only in the log, so the stage's own log is read for it.
-  set log $build_dir/logs/8_eco_apply.log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/8_eco_route_drc.rpt -verbose 1} message]} {
-      break
-    }
-    if {![string match *DRT-1231* $message] || $attempt == 3} {
+  # That net then loses its wires and the route runs once more. The message names the pin only in
+  # the stage's log, which the flow passes in.
+  if {[catch {detailed_route -output_drc $build_dir/reports/8_eco_route_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
       error $message
     }
-    set channel [open $log]
+    set channel [open $::env(STAGE_LOG)]
     set text [read $channel]
     close $channel
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
     if {![llength $pins]} {
-      error "eco: DRT-1231 without a pin in $log"
+      error "eco: DRT-1231 without a pin in $::env(STAGE_LOG)"
     }
     # the database keeps the escaped name that the log prints
     set name [lindex $pins end]
@@ -210,22 +210,14 @@ if {[dict size $repairs]} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco: no net on the pin $name"
     }
-    # first the pin's own net, then every signal net but the clock's, which keeps the guides
-    set nets [list [$iterm getNet]]
-    if {$attempt == 2} {
-      set nets [lmap net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-        set net
-      }]
-    }
     global_route -start_incremental
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    puts "eco: DRT-1231 at $name, wires of [llength $nets] nets removed, route $attempt again"
+    puts "eco: DRT-1231 at $name, wires of [$net getName] removed, route again"
     global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/8_eco_route_drc.rpt -verbose 1
   }
   if {![design_is_routed]} {
     error "eco: unrouted nets"

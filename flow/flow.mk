@@ -11,7 +11,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # level, script, log, extra environment
 flow_stage = cd $(FLOW_ROOT) && mkdir -p build/flow/$(1)/logs && $(4) \
-  PROJECT_ROOT=$(FLOW_ROOT) DESIGN=$(1) BUILD_DIR=$(FLOW_ROOT)/build/flow/$(1) \
+  PROJECT_ROOT=$(FLOW_ROOT) DESIGN=$(1) BUILD_DIR=$(FLOW_ROOT)/build/flow/$(1) STAGE_LOG=$(FLOW_ROOT)/build/flow/$(1)/logs/$(3).log \
   NETLIST=$(FLOW_ROOT)/build/flow/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
   openroad -no_init -threads $(FLOW_THREADS) -exit $(2) > build/flow/$(1)/logs/$(3).log 2>&1
 
@@ -171,7 +171,7 @@ $(rcu_top_BUILD)/4_scan.odb: $(call content,$(rcu_top_BUILD)/3_pdn.odb $(rcu_top
 
 $(rcu_top_BUILD)/5_place.odb: $(call content,$(rcu_top_BUILD)/4_scan.odb $(rcu_top_COMMON) $(FLOW_ROOT)/flow/place.tcl \
   $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/rcu_top/chains.tcl $(FLOW_ROOT)/flow/rcu_top/pins.tcl \
-  $(FLOW_ROOT)/flow/rcu_top/registers.tcl)
+  $(FLOW_ROOT)/flow/rcu_top/registers.tcl $(FLOW_ROOT)/flow/rcu_top/port_buffers.tcl)
 	$(call stage,$(call flow_stage,rcu_top,flow/place.tcl,5_place,$(rcu_top_ENV)))
 
 $(rcu_top_BUILD)/reports/5_place.func.timing.txt: $(call content,$(rcu_top_BUILD)/5_place.odb $(rcu_top_COMMON) \
@@ -187,6 +187,11 @@ rcu_top-place: $(rcu_top_BUILD)/5_place.odb
 rcu_top-report: $(rcu_top_BUILD)/reports/5_place.func.timing.txt
 
 rcu_top-check: $(rcu_top_BUILD)/5_place.odb
+	cd $(FLOW_ROOT) && $(rcu_top_ENV) LEVEL=rcu_top DB=$< openroad -no_init -exit scripts/check_floorplan.tcl
+
+# the same check on the final layout, after the tree, repair and the closing stage have added cells
+.PHONY: rcu_top-final-check
+rcu_top-final-check: $(rcu_top_BUILD)/final.odb
 	cd $(FLOW_ROOT) && $(rcu_top_ENV) LEVEL=rcu_top DB=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
 $(rcu_top_BUILD)/6_cts.odb: $(call content,$(rcu_top_BUILD)/5_place.odb $(rcu_top_COMMON) $(FLOW_ROOT)/flow/rcu_top/cts.tcl \

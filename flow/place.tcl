@@ -12,6 +12,12 @@ set_dont_use *_ASAP7_75t_SL
 global_placement -skip_io -density $place_density
 source $project_root/flow/$design/chains.tcl
 source $project_root/flow/$design/pins.tcl
+
+# a level with port strips has its port buffers placed at the pins before the final placement
+set port_strips [file exists $project_root/flow/$design/port_buffers.tcl]
+if {$port_strips} {
+  source $project_root/flow/$design/port_buffers.tcl
+}
 global_placement -timing_driven -density $place_density
 
 # registers that belong beside a pin of a hardened block
@@ -23,17 +29,19 @@ if {[file exists $project_root/flow/$design/registers.tcl]} {
 source $project_root/flow/$design/chains.tcl
 
 # port buffers
-buffer_ports -buffer_cell $port_buffer
+if {!$port_strips} {
+  buffer_ports -buffer_cell $port_buffer
+}
 
 # electrical repair
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 
 # setup repair
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 check_port_buffers

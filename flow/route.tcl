@@ -38,7 +38,7 @@ if {$route eq "global"} {
   repair_timing -hold -hold_margin $hold_margin -verbose
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   global_route -start_incremental
-  detailed_placement
+  legalize
   global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repair.rpt
 
   # The first round's hold buffers are timed on estimated wires, and once legalized and routed
@@ -48,7 +48,7 @@ if {$route eq "global"} {
   repair_timing -hold -hold_margin $hold_margin -verbose
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   global_route -start_incremental
-  detailed_placement
+  legalize
   global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repair2.rpt
   check_placement -verbose
   check_port_buffers

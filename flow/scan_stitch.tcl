@@ -22,6 +22,14 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# a port's own buffer once the port strips are in use
+proc held_port_buffer {bterm} {
+  if {[[ord::get_db_block] findInst port_strip_fill_0] eq "NULL"} {
+    return ""
+  }
+  return [port_buffer $bterm]
+}
+
 # Chains in slices of the placed flops along the edge that holds the scan pins. Each chain runs
 # from its scan input away from the edge and back to its scan output, so that both ends lie at the edge.
 # Stitching again after a later placement keeps the pins and takes the flops' new locations.
@@ -65,6 +73,10 @@ proc stitch_chains {flops indices edge {not_last {}}} {
     }
 
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set head_buffer [held_port_buffer [$block findBTerm "scan_in\[$index\]"]]
+    if {$head_buffer ne ""} {
+      set previous [[$head_buffer findITerm Y] getNet]
+    }
     foreach entry $order {
       set flop [lindex $entry 0]
       [$flop findITerm SI] connect $previous
@@ -77,11 +89,13 @@ proc stitch_chains {flops indices edge {not_last {}}} {
     }
 
     set port [$block findBTerm "scan_out\[$index\]"]
-    set old [$port getNet]
+    set tail_buffer [held_port_buffer $port]
+    set tail [expr {$tail_buffer eq "" ? $port : [$tail_buffer findITerm A]}]
+    set old [$tail getNet]
     if {$old ne $previous} {
-      $port disconnect
+      $tail disconnect
       remove_dead_drivers $old
-      $port connect $previous
+      $tail connect $previous
     }
     lassign [[lindex $order 0 0] getLocation] head_x head_y
     lassign [[lindex $order end 0] getLocation] tail_x tail_y

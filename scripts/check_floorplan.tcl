@@ -285,6 +285,61 @@ if {$level eq "rcu_top"} {
   }
   verdict [expr {![llength $intruders]}] macros:keepouts "[llength $intruders] cells in a keep-out ($tile_halo um at tiles, $sram_halo at SRAMs) [lrange $intruders 0 2]"
 
+  # port strips: only the port buffers, taps and fill, and each buffer within reach of its pin
+  set north_strip_bottom [expr {[$core yMax] - round($port_strip_rows * 0.27 * $dbu)}]
+  set west_strip_right [expr {[$core xMin] + round($port_strip_width * $dbu)}]
+  set port_buffers {}
+  set unbuffered {}
+  set far_buffers {}
+  set farthest 0.0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk apb_pclk} || $net eq "NULL"
+        || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      lappend unbuffered [$bterm getName]
+      continue
+    }
+    dict set port_buffers [$buffer getName] [$bterm getName]
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set box [$buffer getBBox]
+    set distance [micron [expr {abs(([$pin xMin] + [$pin xMax] - [$box xMin] - [$box xMax]) / 2)
+      + abs(([$pin yMin] + [$pin yMax] - [$box yMin] - [$box yMax]) / 2)}]]
+    set in_own_strip [expr {[pin_side [$bterm getName]] eq "top" ? [$box yMin] >= $north_strip_bottom
+      : [$box xMax] <= $west_strip_right}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $port_buffer_reach || !$in_own_strip} {
+      lappend far_buffers [format "%s:%.2f" [$bterm getName] $distance]
+    }
+  }
+  set strangers {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMax] <= $north_strip_bottom && [$box xMin] >= $west_strip_right} {
+      continue
+    }
+    set type [[$inst getMaster] getType]
+    if {[dict exists $port_buffers [$inst getName]] || $type in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type]
+        || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend strangers [$inst getName]
+  }
+  verdict [expr {![llength $strangers]}] strips:cells \
+    "[llength $strangers] cells other than port buffers, taps and fill in the port strips [lrange $strangers 0 4]"
+  verdict [expr {![llength $far_buffers] && ![llength $unbuffered]}] strips:reach [format \
+    "%d port buffers, farthest %.2f um from its pin, at most %.1f in its own strip; %d beyond %s; %d ports without one %s" \
+    [dict size $port_buffers] $farthest $port_buffer_reach [llength $far_buffers] [lrange $far_buffers 0 4] \
+    [llength $unbuffered] [lrange $unbuffered 0 4]]
+
   set clock [$block findBTerm clk]
   set clock_box [lindex [[lindex [$clock getBPins] 0] getBoxes] 0]
   verdict [expr {[micron [$clock_box xMin]] <= 0.5 && [micron [$clock_box yMax]] <= 5.0}] pins:clock_corner \

@@ -132,7 +132,7 @@ foreach side {west centre east} {
     lengthen_chain clock_tap_$side
   }
 }
-detailed_placement
+legalize
 
 # trees below the taps and the clock gates, and for apb_pclk
 set tree_nets [list apb_pclk]
@@ -211,7 +211,7 @@ foreach sram $srams {
   lappend members([tap_of $clock_pin]) [get_pins [$sram getName]/clk]
   puts "clock: [$sram getName] on [$leaf getName]"
 }
-detailed_placement
+legalize
 
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -257,7 +257,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   if {$changed == 0} {
     break
   }
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   source $project_root/flow/rcu_top/report_clock.tcl
 }

@@ -74,22 +74,51 @@ foreach inst [$block getInsts] {
   }
 }
 
-# keep-outs: rows cut around the macros, and rows only in the band, so no top cell lands in a channel or a margin
+# keep-outs: rows cut around the macros, and rows only in the band and the port strips, so no top
+# cell lands in a channel or a margin
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 set band_bottom [expr {$south_top + $tile_halo}]
 set band_top [expr {$north_bottom - $tile_halo}]
+set core [$block getCoreArea]
+set north_strip_bottom [expr {[$core yMax] - round($port_strip_rows * $row_height * $dbu)}]
+set west_strip_right [expr {[$core xMin] + round($port_strip_width * $dbu)}]
+if {$north_strip_bottom < ($north_bottom + $tile_height + $tile_halo) * $dbu
+    || $west_strip_right > ($die_margin - $tile_halo) * $dbu} {
+  error "port strips reach into a tile's halo"
+}
 set removed 0
+set strip_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $band_bottom * $dbu || [$box yMax] > $band_top * $dbu} {
+  if {[$box yMin] >= $band_bottom * $dbu && [$box yMax] <= $band_top * $dbu} {
+    continue
+  }
+  if {[$box yMin] >= $north_strip_bottom} {
+    incr strip_rows
+    continue
+  }
+  # west strip, beside the tiles and in the margins
+  if {[$box xMin] >= $west_strip_right} {
     odb::dbRow_destroy $row
     incr removed
+    continue
   }
+  set site [$row getSite]
+  set sites [expr {($west_strip_right - [$box xMin]) / [$site getWidth]}]
+  odb::dbRow_create $block [$row getName]_port_strip $site [$box xMin] [$box yMin] [$row getOrient] HORIZONTAL \
+    $sites [$site getWidth]
+  odb::dbRow_destroy $row
+  incr removed
+  incr strip_rows
 }
-puts "rows: $removed outside the band removed, [llength [$block getRows]] left"
+puts "rows: $removed outside the band removed or cut to the west port strip, $strip_rows in the port strips,\
+  [llength [$block getRows]] in all"
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+puts [format "port strips: north %.2f um deep, west %.2f um wide" \
+  [expr {double([$core yMax] - $north_strip_bottom) / $dbu}] [expr {double($west_strip_right - [$core xMin]) / $dbu}]]
 
 # pins
 source $project_root/flow/rcu_top/pins.tcl

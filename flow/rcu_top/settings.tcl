@@ -8,6 +8,11 @@ set sram_halo 2.16
 set tile_halo 1.08
 set sram_pair_gap 24.0
 set sram_centre_gap 40.0
+# port strips, inside the north and west margins, for the ports' own buffers only
+set port_strip_rows 4
+set port_strip_width 1.89
+set port_buffer_reach 5.0
+set port_clocks {clk apb_pclk}
 
 # routing
 set top_layer M7
@@ -15,6 +20,10 @@ set top_layer M7
 # placement
 set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.6
+# Global placement leaves some port registers of the north ports over the north tiles, and repair
+# puts its cells for the port nets beside the port buffers. The legalizer's default window of 100
+# rows then meets only the filled strip, so it searches 100 um.
+set place_max_displacement {27 100}
 
 # scan
 set scan_chains 6
