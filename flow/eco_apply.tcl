@@ -150,7 +150,9 @@ if {[dict size $repairs]} {
       $inst setPlacementStatus LOCKED
     }
   }
-  legalize
+  # The port strips stay as routed, since this stage resizes no port buffer, so the legalizer is
+  # called directly: 'legalize' would renew the strips' fill cells, which old_insts still holds.
+  detailed_placement
   foreach inst $old_insts {
     $inst setPlacementStatus $status($inst)
   }
