@@ -83,6 +83,16 @@ foreach path $paths {
       # the ports' own buffers stay alone on their nets
       continue
     }
+    # a port's buffer stands in a port strip, where no delay cell can be placed beside it
+    set at_port 0
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other getNet] ne "NULL" && [llength [[$other getNet] getBTerms]]} {
+        set at_port 1
+      }
+    }
+    if {$at_port} {
+      continue
+    }
     # A delay cell takes its pin off the net, which is then routed again without it, so the other
     # loads can arrive earlier. In a trial on the second pass's top a sibling lost 9 ps of hold that
     # way, so a net whose other loads are near their hold limit is left alone.
