@@ -143,8 +143,14 @@ if {[dict size $repairs]} {
     set pin [get_pins $key]
     set iterm [sta::sta_to_db_pin $pin]
     lappend touched [[$iterm getNet] getName]
-    set box [[$iterm getInst] getBBox]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    # at the pin itself, since a tile's pin lies far from the tile's origin
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     for {set i 0} {$i < $cells} {incr i} {
       set buffer [insert_buffer -buffer_cell $eco_delay_cell -load_pins [list $pin] \
         -location $location -buffer_name eco_hold_${serial} -net_name eco_hold_${serial}_net]
