@@ -41,9 +41,10 @@ proc layer_level {name} {
 }
 
 # the next scan input or scan output port on a net, through buffers and inverters that repair added
+# (the final top has chains of a port buffer and seven hold buffers ahead of a chain's first flop)
 proc next_scan_stop {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       if {$net eq "NULL"} {
@@ -470,7 +471,7 @@ verdict [expr {$unchained == 0 && $repeated == 0}] scan:coverage "[dict size $sc
 proc reached_pins {net} {
   set pins {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
