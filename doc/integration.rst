@@ -97,6 +97,30 @@ a short net, and an output is driven by one buffer beside it.
      - \-
      - asynchronous
 
+The pin capacitances of the top's views as built (SS view, run release-1.2) are below. Every
+output is driven by its own buffer (``BUFx4``) beside the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Inputs
+     - Capacitance (fF)
+     - First cell
+   * - ``a_*``, ``b_*``, ``step_*``, ``res_*`` (but ``res_valid``), ``scan_in``, APB, ``rst_n``,
+       ``apb_presetn``, 623 pins
+     - 0.59 to 0.67
+     - its own ``BUFx4`` at the pin
+   * - ``res_valid``, ``scan_en``
+     - 2.35, 2.25
+     - its own ``BUFx16f``, which repair chose for their fan-out
+   * - ``clk``, ``apb_pclk``
+     - 8.53, 6.87
+     - the clock tree's root, without a port buffer
+   * - ``a_scale``, ``b_scale``, ``apb_paddr[1:0]``, ``apb_pwdata[4]``, 19 pins
+     - 0
+     - none, since the logic does not read them
+
 Engine obligations
 ==================
 
@@ -271,16 +295,18 @@ less slack through the view than flat, and at most 3 ps more, on every setup and
   their views.
 * Reconvergence credit is off in both sessions, as it is when the views are written.
 
-The figures below come from run view-vs-flat-c (runs/release-1.1.rst): the views of release 1.1,
-judged inside its release build against flat timing of the same layouts on the sign-off command's
-SPEF. A difference is view minus flat, so a positive one is optimistic. The first table of a level
-gives, for each group of pins, the lowest and the highest difference at the group's worst pin over
-the six corners and modes, and the number of pin checks outside the bound in all of them. The
-second gives the same by corner and mode. ``build/checks/view_vs_flat/summary.tsv`` holds every
-group at every corner and mode.
+The figures below come from run view-vs-flat-d (runs/release-1.2.rst): the top of the port strips
+as built in run strips-dev, whose stages gave the same reports as those of run release-1.2-a, with
+the flow's own extraction, and the tile of release 1.1 with its sign-off SPEF. A difference is view
+minus flat, so a positive one is optimistic. The first table of a level gives, for each group of
+pins, the lowest and the highest difference at the group's worst pin over the six corners and
+modes, and the number of pin checks outside the bound in all of them. The second gives the same by
+corner and mode. ``build/checks/view_vs_flat/summary.tsv`` holds every group at every corner and
+mode.
 
-The same check on the release 1.0 layouts (run view-vs-flat-a3, runs/views-1.1.rst) gave the tile
-within -0.8 and +2.2 ps everywhere and the top outside the bound at the same inputs.
+Release 1.1's views (run view-vs-flat-c) held the tile within -0.9 and +1.9 ps and missed the bound
+at 466 pin checks of the top's tap, result and scan inputs, whose nets then ran 20 to 23 fF behind
+the pin (hold up to 13.9 ps optimistic). With the buffers at the pins every check is inside.
 
 ``rcu_tile`` (eight copies, 1,672 pins):
 
@@ -292,45 +318,46 @@ within -0.8 and +2.2 ps everywhere and the top outside the bound at the same inp
      - Setup (ps)
      - Hold (ps)
      - Pin checks outside
+
    * - ``bload_*``
      - +0.5 to +1.0
-     - -0.7 to -0.0
+     - -0.6 to +0.0
      - none
    * - ``cev_*``
-     - -0.7 to +0.9
-     - +0.5 to +1.4
+     - -0.5 to +0.4
+     - +0.4 to +1.2
      - none
    * - ``hold``
      - +0.6 to +0.8
-     - -0.9 to -0.6
+     - -0.8 to -0.6
      - none
    * - ``parity_error``
-     - -0.4 to -0.0
-     - +0.4 to +1.1
+     - -0.4 to +0.0
+     - +0.3 to +0.7
      - none
    * - ``res_*``
-     - +0.7 to +0.9
+     - +0.6 to +1.0
      - -0.7 to -0.4
      - none
    * - ``rev_*``
-     - -0.6 to +0.7
-     - +0.4 to +1.3
+     - -0.5 to +0.7
+     - +0.3 to +1.2
      - none
    * - ``rst``
-     - +0.5 to +0.7
+     - +0.6 to +0.9
      - -0.7 to -0.6
      - none
    * - ``step_*``
-     - +0.6 to +1.0
-     - -0.7 to +0.0
+     - +0.6 to +0.9
+     - -0.7 to +0.1
      - none
    * - ``scan_in``
-     - +0.8 to +0.9
+     - +0.5 to +0.8
      - -0.5 to -0.4
      - none
    * - ``scan_out``
-     - +1.2 to +1.9
-     - +0.4 to +1.4
+     - +0.8 to +1.5
+     - +0.5 to +0.9
      - none
 
 .. list-table::
@@ -342,35 +369,36 @@ within -0.8 and +2.2 ps everywhere and the top outside the bound at the same inp
      - Setup (ps)
      - Hold (ps)
      - Pin checks outside
+
    * - SS
      - func
-     - -0.7 to +1.0
-     - -0.9 to +1.4
+     - -0.5 to +1.0
+     - -0.8 to +1.2
      - none
    * - SS
      - shift
-     - -0.7 to +1.2
-     - -0.9 to +1.4
+     - -0.5 to +1.0
+     - -0.8 to +1.2
      - none
    * - TT
      - func
-     - -0.6 to +1.0
-     - -0.7 to +0.8
+     - -0.5 to +1.0
+     - -0.7 to +0.7
      - none
    * - TT
      - shift
-     - -0.6 to +1.6
-     - -0.7 to +0.8
+     - -0.5 to +1.5
+     - -0.7 to +0.7
      - none
    * - FF
      - func
-     - -0.5 to +0.9
-     - -0.6 to +0.6
+     - -0.4 to +0.9
+     - -0.6 to +0.5
      - none
    * - FF
      - shift
-     - -0.5 to +1.9
-     - -0.6 to +0.6
+     - -0.4 to +1.5
+     - -0.6 to +0.5
      - none
 
 ``rcu_top`` (772 ports):
@@ -383,46 +411,47 @@ within -0.8 and +2.2 ps everywhere and the top outside the bound at the same inp
      - Setup (ps)
      - Hold (ps)
      - Pin checks outside
+
    * - ``a_*``
-     - -13.6 to -0.3
-     - -0.0 to +11.6
-     - 56
+     - +1.1 to +1.7
+     - -2.1 to -1.4
+     - none
    * - APB inputs
-     - +0.4 to +0.6
-     - -0.8 to -0.5
+     - +0.7 to +1.0
+     - -1.3 to -0.9
      - none
    * - APB outputs, ``irq``
-     - -0.9 to -0.6
-     - +0.4 to +0.7
+     - -1.4 to -1.0
+     - +0.8 to +1.0
      - none
    * - ``rst_n``, ``apb_presetn``
      - -0.1 to +0.0
      - \-
      - none
    * - ``b_*``
-     - -15.8 to -1.5
-     - +1.1 to +12.0
-     - 98
+     - +1.1 to +1.7
+     - -2.1 to -1.4
+     - none
    * - ``mis_*``
-     - -2.2 to -1.6
-     - +1.3 to +1.8
+     - -2.4 to -1.4
+     - +1.1 to +1.9
      - none
    * - ``res_*``
-     - -13.4 to -7.4
-     - +6.1 to +11.4
-     - 284
+     - +0.9 to +1.8
+     - -2.1 to -1.3
+     - none
    * - ``step_*``
-     - -2.5 to -0.0
-     - -0.3 to +1.4
+     - +1.1 to +1.7
+     - -2.1 to -1.4
      - none
    * - ``scan_in``
-     - -16.5 to -9.4
-     - +7.6 to +13.9
-     - 27
+     - +1.5 to +2.3
+     - -1.3 to -0.9
+     - none
    * - ``scan_out``
-     - -0.8 to +0.4
-     - +1.6 to +3.04
-     - 1 (``scan_out[35]``, SS, shift)
+     - -1.3 to +0.1
+     - +1.6 to +2.5
+     - none
 
 .. list-table::
    :header-rows: 1
@@ -433,48 +462,48 @@ within -0.8 and +2.2 ps everywhere and the top outside the bound at the same inp
      - Setup (ps)
      - Hold (ps)
      - Pin checks outside
+
    * - SS
      - func
-     - -15.8 to +0.6
-     - -0.8 to +12.0
-     - 87
+     - -2.4 to +1.8
+     - -2.1 to +1.9
+     - none
    * - SS
      - shift
-     - -16.5 to +0.6
-     - -0.8 to +13.9
-     - 100
+     - -2.4 to +2.3
+     - -2.1 to +2.5
+     - none
    * - TT
      - func
-     - -10.7 to +0.6
-     - -0.7 to +8.8
-     - 79
+     - -2.2 to +1.5
+     - -1.9 to +1.7
+     - none
    * - TT
      - shift
-     - -12.7 to +0.6
-     - -0.7 to +10.6
-     - 89
+     - -2.2 to +2.1
+     - -1.9 to +2.1
+     - none
    * - FF
      - func
-     - -8.5 to +0.4
-     - -0.5 to +6.7
-     - 53
+     - -1.7 to +1.1
+     - -1.4 to +1.3
+     - none
    * - FF
      - shift
-     - -9.4 to +0.4
-     - -0.5 to +7.6
-     - 58
+     - -1.7 to +1.5
+     - -1.4 to +1.6
+     - none
 
 What a view leaves out
 ----------------------
 
 * Paths that stay inside the block, power and noise.
 * Uncertainty and reconvergence credit, which the reader adds.
-* The resistance of a long internal net behind an input pin. The pin is one capacitance and its
-  checks are taken from an ideal edge at the pin, so a driver outside reads a long net as a
-  lumped load. At the top's tap, result and scan inputs, whose nets run 20 to 23 fF across the
-  north tile row or along the west edge, this leaves the view outside the bound (see the table
-  above and ``signoff/pending``): hold up to 13.9 ps optimistic at SS and 7.6 ps at FF. Hold on
-  those pins must be judged flat, or with that margin.
+* The resistance of a net behind an input pin. The pin is one capacitance and its checks are
+  taken from an ideal edge at the pin, so a driver outside would read a long net there as a
+  lumped load. Every signal input of the top therefore meets its buffer next to the pin, and the
+  long nets across the north tile row lie behind it, inside the checks. The tile's input nets are
+  short, and its views meet the bound without that.
 
 What was not checked
 ====================

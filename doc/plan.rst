@@ -326,6 +326,13 @@ spread over 23.1 ps at SS at the tree stage, and their late arrivals over 22.5 p
 and flat timing from the corner pin gives 484.2 ps of insertion and 76.1 ps of skew over all flops
 at SS (runs top-signoff-3 and flat-timing-3).
 
+The tree builder gives the clock root nets a non-default rule of double spacing (twice the
+minimum spacing, one track pitch on ASAP7). The first detailed route tapers these nets to the
+kit's spacing where they reach their pins, but the taper is not kept in the database, so a later
+route reads that pin access back and judges it at double spacing. The closing stage therefore
+sets the rule's spacing on M1 to M3, where the clock roots only reach their pins, to the kit's
+minimum before its route, and keeps the double spacing from M4 up, where they run.
+
 Insertion delay is at most 600 ps and skew at most 100 ps, flat, from the corner pin to every
 flop. The planned split is 200 ps for the tile's own tree and 400 ps from the corner pin to the
 tile pins. The port budgets count from the clock arrival at the port registers, and the engine's

@@ -582,8 +582,68 @@ router's count. A dash means the stage was not reached.
      - \-
      - \-
      - ``release-1.1.rst`` (tile within -0.9 and +1.9 ps; top 466 findings at its long input nets and one scan output; self-test pass)
+   * - path-check
+     - both
+     - synthesis of both levels from two clones at different paths, tree e1bff76
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst`` (netlists equal by SHA-256, no checkout path in either)
+   * - vvf-ctx
+     - both
+     - view check with the APB context from the mean apb_pclk arrival, layouts of release 1.1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - commit 312e930 (APB hold moved by 64.2/48.4/39.7 ps and turned positive; differences unchanged)
+   * - ndr-read
+     - rcu_top
+     - clock roots' non-default rule read from release 1.1's routed top; two trial routes stopped at 20% of their first iteration
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst`` (rule spacing twice the minimum; cause read in the router's source, not reproduced)
+   * - strips-dev
+     - rcu_top
+     - port strips, floorplan to finish on release 1.1's tile views, 8 threads, flow extraction
+     - +9.6
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 54,624 (placed)
+     - ``release-1.2.rst`` (global route -5.1 ps before the closing stage; closing route 27, 0 markers with the rule kept)
+   * - view-vs-flat-d
+     - both
+     - view against flat, top of strips-dev with its flow extraction, tile of release 1.1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst`` (tile -0.8 to +1.5 ps, top -2.4 to +2.6 ps; no pin check outside)
+   * - release-1.2-a
+     - both
+     - make signoff from a fresh clone at c0a6f19
+     - +7.7 tile, +9.6 top
+     - 0
+     - +7.3 tile, +4.8 top
+     - 0
+     - 0
+     - 3,446 tile, 3,194 top (logic)
+     - ``release-1.2.rst`` (tile PASS, equal to 1.1; top FAIL on clock slew at TT, 63.0 ps at 20 pins; project checks not reported)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and
-``rcu_top_routed.png`` the routed top of release 1.1 (run release-1.1), both from the flow's
+``rcu_top_routed.png`` the routed top of run release-1.2-a, ``rcu_top_port_strips.png`` its northwest corner, both from the flow's
 image step, scaled down.

@@ -1,0 +1,257 @@
+=============
+Release 1.2
+=============
+
+Release 1.2 is GONDOMAR-RCU with a buffer at every signal pin of the top, so that the top's timing
+views hold at every pin. In release 1.1 the buffer of a north-edge input stood in the band, behind
+20 to 23 fF of net across the north tile row, and an input pin in Liberty is one lumped capacitance,
+so the top's views missed the bound of doc/plan.rst (Timing views) at 466 pin checks. The buffers
+now stand in two strips of rows inside the top's margins, at their pins, and the long nets lie
+behind them inside the top. The release is not made yet. Its first clean build, one ``make signoff`` from a fresh
+clone of commit c0a6f19 (run release-1.2-a), signed off the tile and failed the top on one check,
+clock slew at TT (below). The RTL is release 1.1's.
+
+What changed from 1.1
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Change
+   * - Port strips
+     - Four rows (1.08 um) under the top's north edge and a strip 1.89 um wide along its west edge,
+       clear of the tiles' 1.08 um halo, with the top grid's followpin rails (doc/plan.rst,
+       Floorplan). ``flow/rcu_top/port_buffers.tcl`` buffers every signal port before the
+       timing-driven placement, holds the net between each pin and its buffer so that repair
+       works only behind the buffer, and places each buffer on the free site nearest its pin. The
+       rest of the strips is filled with fixed tap cells.
+   * - Legalization
+     - Every stage legalizes through ``legalize`` (``flow/load.tcl``), which first places the port
+       buffers again at their current size and renews the strips' fill, and at the top searches up
+       to 100 um, so that a cell that repair puts beside a port buffer reaches the band.
+   * - Scan stitching
+     - The top's own chains are stitched through the port buffers of their scan ports.
+   * - Closing stage
+     - The clock roots keep their non-default rule, with the kit's spacing on M1 to M3 and double
+       spacing from M4 up (below). Delay cells are placed at their pin rather than at their cell's
+       origin, and never on a port buffer's input. The retry after DRT-1231 reroutes the pin's
+       net once, reading the stage's log from the path that the flow passes; the second step
+       (every signal net), which had never run, is gone.
+   * - Synthesis
+     - Both levels synthesize with ``SYNTH_REPEATABLE_BUILD``, so the netlists carry no source path
+       (below).
+   * - Checks
+     - The floorplan check judges the strips: no cell there but port buffers, taps and fill, and
+       each buffer within 5 um of its pin in its own strip. Continuous integration runs it on the
+       placed top with a self-test on a bad input, and ``make signoff`` on the final top too. It
+       traces scan chains through up to 32 buffers (the final top has a chain head behind eight).
+       The view check's chip context counts the APB port, ``irq`` and chain 53 from the mean
+       ``apb_pclk`` arrival at the top's APB registers instead of the ideal edge.
+   * - Constraints
+     - The tile's unused ``::timing_model_view`` branches are removed; nothing timed changes.
+
+How it was built
+================
+
+A fresh clone at commit c0a6f19 ran ``make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12`` with
+``build/`` a link to an empty folder, on 15 cores, from 17:43 (run release-1.2-a).
+
+* The tile was built again from synthesis and repeated release 1.1: the same router markers
+  (6,408, 1,090, 773, 77, ...), and a final netlist, LEF and Liberty views equal byte for byte to
+  1.1's. Its closing stage found no hold endpoint under its target, so it routed nothing.
+* The top placed 753 port buffers, the farthest 1.31 um from its pin, with 22,821 fill cells in
+  the strips. Its stages came out as in run strips-dev: 1,329 hold buffers after the tree,
+  global route at -5.1 ps setup before the closing stage, detailed route markers 6,041, 783, 430,
+  12 and 0. The closing stage swapped 20 cells to a faster flavour, put 17 delay cells on 16 hold
+  endpoints under 5 ps, kept the rule on the 18 clock roots and routed with 27 and 0 markers.
+* The floorplan check passed on the placed and on the final top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/rcu_tile.toml --record``
+     - SIGNOFF PASS, 27 checks passed; figures equal to release 1.1's
+   * - ``signoff run signoff/rcu_top.toml --record``
+     - SIGNOFF FAIL on ``clocks``, 28 checks passed: setup +9.6 ps at SS, hold +4.8 ps at FF, and
+       clock slew at TT 63.0 ps against 60 ps at 20 of 3,232 clock pins, in both modes
+   * - project checks
+     - still running when this record was written (flat timing had passed its first corner); they
+       are not reported here, and the view check below is from the development build
+
+The clock slew
+==============
+
+The 20 pins are the sequencer's registers on one leaf of its gated clock
+(``clknet_2_0__leaf_u_replay.u_sequencer.frozen_clk``): ``a_read_clear``, ``a_read_valid``,
+``a_read_half``, ``a_read_address``, ``panel``, ``row``, ``group`` and ``void_block`` among them. The
+leaf's ``BUFx12f`` stands at (139.8, 154.2) um, at the centre gap, while its ten flops stand at x 97
+to 103 um, y 132 to 139 um, beside the A SRAM pairs, some 40 um west and 15 um south of it. The
+wire gives 63 ps at TT against the limit of 60 ps. The placement moved these registers west of
+where release 1.1 had them, towards the A SRAMs' address pins, and the tree builder kept the leaf
+buffer at the gap. No fix was made in this session: the leaf buffer must stand among its sinks
+(for example by placing the gated tree's leaf buffers at their sinks' centre before the tree's
+repair), and the release must then be built again. ``signoff/pending`` lists the check.
+
+The build from any checkout path
+================================
+
+The synthesis netlists of 1.1 carried the checkout path in their ``src`` attributes (3,127 in the
+tile's, 2,224 in the top's). Run path-check synthesized both levels at commit 312e930's tree
+(e1bff76, equal to that of ad85076) in two clones, ``/work/pa`` and
+``/var/tmp/gondomar/deeper/checkout/pb``, the top on release 1.1's tile views, with ORFS's own
+synthesis target at four threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Level
+     - SHA-256 of ``1_2_yosys.v``, both clones
+     - Equal
+   * - ``rcu_tile``
+     - 26ccac91086cc10034ccb446a1cbd232306d87d0e4eb6311baeb7cbc5dd230b5
+     - yes
+   * - ``rcu_top``
+     - 58fa9c15696a657ce116d4c06fc3c8a8333dc730093c78c9d1822dad600e5034
+     - yes
+
+Neither netlist names either checkout. The canonical RTLIL, SDC copies, ``clock_period.txt`` and
+``mem.json`` are equal too. The top's netlist keeps 172 ``src`` attributes that name Yosys's own
+``techmap.v``, which the techmap step adds after the attributes are stripped; they follow where
+Yosys is installed, not the checkout. With all ``src`` lines removed, both netlists equal release
+1.1's, so the logic did not change. The synthesis logs still name the checkout.
+
+The clock roots' non-default rule
+=================================
+
+The tree builder gives its 18 root nets a rule of twice the minimum spacing (18 nm to 36 nm on M1 to
+M3, 24 to 48 on M4 and M5, 32 to 64 on M6 and M7), which on ASAP7 is one track pitch; the rule was
+read from release 1.1's routed top. In the router's source (``FlexGC_main.cpp``,
+``checkMetalSpacing_prl``) a wire of a net with such a rule must keep the rule's spacing unless it
+is tapered, and the first route tapers the pin access of these nets. The writer stores a tapered
+wire without its rule (``io.cpp``, ``updateDbConn``; the DEF of 1.1's routed top shows every M1
+via and M2 segment at these nets' pins as ``TAPER``), but the reader never marks a read-back wire
+as tapered. A later route therefore judges that pin access at double spacing against rails and
+neighbours 18 nm away, which is what 1.1's 36 markers were: M1 and M2, at cell pins of these nets.
+This was read in the stored public source, which may differ from the installed build in detail,
+and was not reproduced by itself: two trial routes on a copy were stopped at 20% of their first
+iteration to stay within the hour set for the question (run ndr-read).
+
+The closing stage now sets the rule's spacing on M1 to M3, where the clock roots only reach their
+pins, to the kit's minimum, and keeps the double spacing from M4 up, where they run. On the rebuilt
+top (run strips-dev) the stage routed with 27 and then 0 markers, with the rule on all 18 nets.
+doc/plan.rst (Clocks and modes) states it.
+
+What the work met
+=================
+
+The top was built on release 1.1's tile views while the strips were developed (run strips-dev,
+8 threads, the tile's layout being unchanged). Each of these stopped a stage and was fixed at its
+cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - What stopped
+     - Cause and fix
+   * - 179 port registers of the north ports not legalized (DPL-0036)
+     - Global placement leaves them over the north tiles, as it did in 1.1, and the legalizer's
+       window of 100 rows met only the strip. The top's legalizations search 100 um.
+   * - Port buffers reported outside rows (DPL-0004) under placement blockages
+     - The check counts a fixed cell inside a blockage as out of its row. Blockages replaced by
+       fill.
+   * - A fence region (``EXCLUSIVE``) for the port buffers: DPL-0017
+     - The legalizer could not place a group cell; dropped for fill.
+   * - ``RSZ-3006`` with the port buffers set ``dont_touch``
+     - Repair then cannot buffer ahead of an output's buffer. Only the port's own net is held.
+   * - 385 overlaps after hold repair, fill laid over new cells
+     - The legalizer treats filler cells as free space, and hold repair put its cells on the port's
+       side of the buffer, where they became the port's first cell. The fill is tap cells, and
+       the net between pin and buffer is held.
+   * - Two of 17 delay cells of the closing stage not legalized
+     - A delay cell on a tile's input started at the tile's origin. Delay cells start at their pin.
+   * - Closing stage could touch deleted cells
+     - Its list of cells to restore held the strips' fill, which ``legalize`` renews. It calls the
+       legalizer directly.
+   * - Floorplan check on the final top: chain 48 open
+     - The chain's first flop sits behind its port buffer and seven hold buffers, beyond the check's
+       limit of eight. The limit is 32.
+
+Clean builds started at 9ad44cc, acc7927, 220d476 and 9d135cf were stopped by hand when one of
+these was found in the development build, before their top was built; none is a release run.
+
+Figures against 1.1
+===================
+
+From the sign-off runs of release 1.1 and of run release-1.2-a, and the flow's reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Run release-1.2-a
+   * - top setup slack, SS
+     - +13.4 ps
+     - +9.6 ps
+   * - top hold slack, FF
+     - +6.4 ps
+     - +4.8 ps
+   * - top clock slew, TT
+     - within 60 ps
+     - 63.0 ps at 20 pins (fail)
+   * - top cell area (sign-off)
+     - 3,240.65 um\ :sup:`2`
+     - 3,194.2 um\ :sup:`2`
+   * - top wire length
+     - 357,241 um
+     - 361,890 um
+   * - top power at TT, workload
+     - 81.8 mW
+     - 81.9 mW
+   * - hold buffers after the tree
+     - 1,510 (1,183 endpoints)
+     - 1,329 (1,198 endpoints)
+   * - hold buffers at global route, two rounds
+     - 640 and 223
+     - 667 and 123
+   * - closing stage
+     - 68 cells swapped, 8 delay cells
+     - 20 cells swapped, 17 delay cells
+   * - port buffers (final)
+     - 752, in the band; 362 ports met a hold buffer first
+     - 753, at their pins: 746 BUFx4 (L), 5 BUFx4 (R), 2 BUFx16f
+   * - top pin capacitance, tap, result and scan inputs
+     - up to 30.5 fF
+     - 0.59 to 0.67 fF (``res_valid`` 2.35)
+
+The top's hold repair put 181 fewer buffers in after the tree and 73 fewer at global route. Hold
+repair no longer puts cells between a pin and its port buffer, because the net there is held, so
+the 362 hold buffers that stood first at 1.1's ports are gone and their delay lies behind the
+buffers. The cell area is 46 um\ :sup:`2` smaller and the power 0.1 mW higher.
+
+Views
+=====
+
+The view check has not yet run in a release build. On the development build of the port strips
+(run view-vs-flat-d: the top of run strips-dev, whose stages gave the same reports as those of run
+release-1.2-a, with the flow's extraction, and release 1.1's tile with its sign-off SPEF), every
+pin check of both levels lies inside the bound at SS, TT and FF in both modes: the tile within
+-0.8 and +1.5 ps, the top within -2.4 and +2.6 ps. The top's tap, result and scan inputs, 466 checks
+outside the bound in 1.1, are within -2.1 and +2.3 ps. The tables are in doc/integration.rst (How
+the views were checked). The APB context now counts from the mean ``apb_pclk`` arrival, which the
+check measured at 68.5, 52.2 and 42.9 ps at SS, TT and FF.
+
+.. image:: rcu_top_port_strips.png
+
+The northwest corner of the routed top (the image step's ``port_strips.png``, scaled down, fill
+cells hidden): the west strip runs up the left edge and the north strip along the top, with the
+port buffers among the fill, the north tile ``u_tile0`` below and right, and the power straps
+over all.

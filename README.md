@@ -17,29 +17,28 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Run re
 
 ## Status
 
-Release 1.1 is signed off at both levels (runs/release-1.1.rst): one `make signoff` from a fresh
-clone of commit 9a87709 with an empty build folder gave SIGNOFF PASS at `rcu_tile` and `rcu_top`,
-`signoff run --release` passed at both levels at commit 053614a, and every project check passed
-but the view check at the top's long input nets, which is listed.
-Release 1.0 stays as it was released (runs/release-1.0.rst).
+Release 1.1 is the signed-off release (runs/release-1.1.rst); release 1.0 stays as it was released
+(runs/release-1.0.rst). Release 1.2 is not made yet (runs/release-1.2.rst).
 
-Release 1.1 replaces the timing views. Both levels' Liberty views are written by a project script
-(`flow/view_liberty.tcl`) and judged against flat timing of the routed netlists by
-`make view-vs-flat`, against the fixed bound of doc/plan.rst (Timing views). The tile's views meet
-it at every pin, corner and mode (-0.9 to +1.9 ps, run view-vs-flat-c). The top's views meet it at
-its outputs and at the APB, step and reset inputs, and miss it at the tap, result and scan inputs
-whose nets run 20 to 23 fF inside the top (hold up to +13.9 ps optimistic, setup up to -16.5 ps
-pessimistic) and by 0.04 ps at one scan output, which `signoff/pending` lists with their cause.
-The top was rebuilt on the tile's new views; its closing stage now takes the clock tree's
-non-default rule off the clock roots before its incremental route, after that rule left 37 router
-markers in the first release attempt (runs/release-1.1.rst). The mutants that survive the benches
-are argued in doc/design_review.rst (rows M1 to M4).
+Main puts a buffer at every signal pin of the top, in two strips of rows inside its north and
+west margins (doc/plan.rst, Floorplan), so that each port meets one cell next to it and the long
+nets across the north tile row lie inside the top. On the development build the top's timing views
+meet the fixed bound of doc/plan.rst (Timing views) at every pin, corner and mode (run
+view-vs-flat-d), as the tile's do. The synthesis netlists no longer carry the checkout path, and
+the closing stage keeps the clock roots' non-default rule from M4 up. The first clean build of
+release 1.2 (run release-1.2-a, commit c0a6f19) signed off the tile and failed the top on one check,
+clock slew at TT (63.0 ps against 60 ps at 20 sequencer registers on one leaf of a gated clock),
+with setup +9.6 ps and hold +4.8 ps. The mutants that survive the benches are argued in
+doc/design_review.rst (rows M1 to M4).
 
 What stays open, with its figure and cause in the records named:
 
-- The top's views at its long input nets, as above (`signoff/pending`, runs/views-1.1.rst).
-- Why the router, reading the routed top back, judged the clock roots' wires against their
-  non-default rule was not found; the closing stage works round it as described.
+- The top's clock slew at TT in run release-1.2-a, and with it release 1.2 (`signoff/pending`,
+  runs/release-1.2.rst).
+- The view check in a release build of the port strips (`signoff/pending`).
+- The clock roots' rule is relaxed to the kit's spacing on M1 to M3 in the closing stage, because
+  the router reads back its own tapered pin access without the taper. That cause was read in the
+  router's source and not reproduced by itself (runs/release-1.2.rst).
 - `crossings` lists the paths from `scan_in` to the tiles' chain heads in functional mode as
   listed, not verified.
 - The SRAMs are abstract models, so power and IR near them are estimates, and no dynamic IR,
@@ -50,7 +49,7 @@ its reason from the flat timing report: one hold register per tile (commit 3e155
 
 ## Targets and measured results
 
-The figures are those of release 1.1: the `make signoff` run at commit 9a87709 with
+The figures are those of release 1.1, the last signed-off release: the `make signoff` run at commit 9a87709 with
 `FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder in a fresh clone (run
 release-1.1, runs/release-1.1.rst), and the `--release` runs on that build. Run names are rows of
 runs/index.rst. The tile's figures equal release 1.0's.
@@ -76,7 +75,7 @@ runs/index.rst. The tile's figures equal release 1.0's.
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | release-1.1 (mutants) |
 | Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (24,903 placed); top 17,338 (24,218 placed) | release-1.1 (size) |
 | Power at TT, workload run | not specified | tile 3.85 mW; top 81.8 mW (SRAMs 39.9, tiles 30.8) | release-1.1 (power) |
-| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.9 to +1.9 ps; top -16.5 to +13.9 ps, 466 pin checks outside (listed) | view-vs-flat-c |
+| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.9 to +1.9 ps; top -16.5 to +13.9 ps, 466 pin checks outside (listed); with the port strips (development build, not a release) tile -0.8 to +1.5 ps, top -2.4 to +2.6 ps | view-vs-flat-c; view-vs-flat-d |
 
 ## Releases
 
@@ -88,6 +87,7 @@ empty build folder, then `signoff run --release` at both levels and `make handof
 |---|---|---|---|---|
 | 1.0 | 654ab7f (`--release` at d42e572) | Both levels signed off; views from `write_timing_model` | SIGNOFF PASS at both levels, every project check passing | runs/release-1.0.rst, runs/release-1.0-manifest.tsv |
 | 1.1 | 9a87709 (`--release` at 053614a) | Views written by `flow/view_liberty.tcl` and checked against flat timing at both levels; the top rebuilt on the tile's new views; the closing stage without the clock roots' non-default rule | SIGNOFF PASS at both levels, also with `--release`; every project check passing but the view check at the top's long input nets (listed in `signoff/pending`) | runs/release-1.1.rst, runs/release-1.1-manifest.tsv |
+| 1.2 | not made: the first clean build at c0a6f19 (run release-1.2-a) failed the top's clock slew at TT | Port buffers at the top's pins in two port strips; path-free synthesis netlists; the clock roots' rule kept from M4 up | SIGNOFF PASS at the tile, SIGNOFF FAIL at the top on `clocks` (listed) | runs/release-1.2.rst |
 
 ## Build and test
 
@@ -97,7 +97,7 @@ with pytest. Build output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration set: the content-stamp check, model tests, generated cases against the committed ones, the TERMS = 4 runs, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement of `rcu_tile` and synthesis of `rcu_top`, `signoff run --early` on both levels, the floorplan check, the SLVT share, the four-state run and the flat-timing check's self-test on a small netlist |
+| `make test` | The continuous-integration set: the content-stamp check, model tests, generated cases against the committed ones, the TERMS = 4 runs, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement of `rcu_tile` and synthesis of `rcu_top`, `signoff run --early` on both levels, the floorplan check of the placed tile and the placed top with its self-test on a bad input, the SLVT share, the four-state run and the flat-timing check's self-test on a small netlist |
 | `make model` | Tests of the reference model (`pytest model`) |
 | `make cases` | Regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | Builds the testbench with Verilator and runs the ten runs locally |
