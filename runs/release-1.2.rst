@@ -80,8 +80,12 @@ A fresh clone at commit c0a6f19 ran ``make signoff FLOW_THREADS=12 SIGNOFF_THREA
      - SIGNOFF FAIL on ``clocks``, 28 checks passed: setup +9.6 ps at SS, hold +4.8 ps at FF, and
        clock slew at TT 63.0 ps against 60 ps at 20 of 3,232 clock pins, in both modes
    * - project checks
-     - still running when this record was written (flat timing had passed its first corner); they
-       are not reported here, and the view check below is from the development build
+     - flat timing PASS; IR sum PASS; SLVT share PASS (tile 1.53%, top 0.06%); scan shift and
+       four-state FAIL, because their benches have no model for ``TAPCELL_WITH_FILLER``, the
+       three-site tap cell of the strips' fill (the kit's ``empty.v`` models only ``TAPCELL``);
+       the netlist bench and the view check were still running when this record was written and
+       are not reported here. The fix, an empty model of that physical-only cell in the three
+       benches, is not made yet.
 
 The clock slew
 ==============
