@@ -295,9 +295,9 @@ less slack through the view than flat, and at most 3 ps more, on every setup and
   their views.
 * Reconvergence credit is off in both sessions, as it is when the views are written.
 
-The figures below come from run view-vs-flat-d (runs/release-1.2.rst): the top of the port strips
-as built in run strips-dev, whose stages gave the same reports as those of run release-1.2-a, with
-the flow's own extraction, and the tile of release 1.1 with its sign-off SPEF. A difference is view
+The figures below come from the view check of run release-1.2-a (runs/release-1.2.rst), on its
+layouts and the sign-off command's SPEF. Run view-vs-flat-d, on the development build with the
+flow's extraction, gave the same table line for line. A difference is view
 minus flat, so a positive one is optimistic. The first table of a level gives, for each group of
 pins, the lowest and the highest difference at the group's worst pin over the six corners and
 modes, and the number of pin checks outside the bound in all of them. The second gives the same by

@@ -83,9 +83,8 @@ A fresh clone at commit c0a6f19 ran ``make signoff FLOW_THREADS=12 SIGNOFF_THREA
      - flat timing PASS; IR sum PASS; SLVT share PASS (tile 1.53%, top 0.06%); scan shift and
        four-state FAIL, because their benches have no model for ``TAPCELL_WITH_FILLER``, the
        three-site tap cell of the strips' fill (the kit's ``empty.v`` models only ``TAPCELL``);
-       the netlist bench and the view check were still running when this record was written and
-       are not reported here. The fix, an empty model of that physical-only cell in the three
-       benches, is not made yet.
+       the netlist bench failed for the same reason. The fix, an empty model of that physical-only
+       cell in the three benches, is not made yet. The view check passed (below)
 
 The clock slew
 ==============
@@ -244,13 +243,12 @@ buffers. The cell area is 46 um\ :sup:`2` smaller and the power 0.1 mW higher.
 Views
 =====
 
-The view check has not yet run in a release build. On the development build of the port strips
-(run view-vs-flat-d: the top of run strips-dev, whose stages gave the same reports as those of run
-release-1.2-a, with the flow's extraction, and release 1.1's tile with its sign-off SPEF), every
+The view check of run release-1.2-a, on its layouts and the sign-off command's SPEF, passed: every
 pin check of both levels lies inside the bound at SS, TT and FF in both modes: the tile within
 -0.8 and +1.5 ps, the top within -2.4 and +2.6 ps. The top's tap, result and scan inputs, 466 checks
 outside the bound in 1.1, are within -2.1 and +2.3 ps. The tables are in doc/integration.rst (How
-the views were checked). The APB context now counts from the mean ``apb_pclk`` arrival, which the
+the views were checked). The development build's check (run view-vs-flat-d, flow extraction) gave
+the same summary line for line. The APB context now counts from the mean ``apb_pclk`` arrival, which the
 check measured at 68.5, 52.2 and 42.9 ps at SS, TT and FF.
 
 .. image:: rcu_top_port_strips.png
