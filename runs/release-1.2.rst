@@ -9,7 +9,8 @@ so the top's views missed the bound of doc/plan.rst (Timing views) at 466 pin ch
 now stand in two strips of rows inside the top's margins, at their pins, and the long nets lie
 behind them inside the top. The release is not made yet. Its first clean build, one ``make signoff`` from a fresh
 clone of commit c0a6f19 (run release-1.2-a), signed off the tile and failed the top on one check,
-clock slew at TT (below). The RTL is release 1.1's.
+clock slew at TT, and three project benches failed for want of a cell model (below). The top's
+views met the bound at every pin. The RTL is release 1.1's.
 
 What changed from 1.1
 =====================

@@ -22,9 +22,8 @@ Release 1.1 is the signed-off release (runs/release-1.1.rst); release 1.0 stays 
 
 Main puts a buffer at every signal pin of the top, in two strips of rows inside its north and
 west margins (doc/plan.rst, Floorplan), so that each port meets one cell next to it and the long
-nets across the north tile row lie inside the top. On the development build the top's timing views
-meet the fixed bound of doc/plan.rst (Timing views) at every pin, corner and mode (run
-view-vs-flat-d), as the tile's do. The synthesis netlists no longer carry the checkout path, and
+nets across the north tile row lie inside the top. The top's timing views now meet the fixed bound of
+doc/plan.rst (Timing views) at every pin, corner and mode, as the tile's do (run release-1.2-a). The synthesis netlists no longer carry the checkout path, and
 the closing stage keeps the clock roots' non-default rule from M4 up. The first clean build of
 release 1.2 (run release-1.2-a, commit c0a6f19) signed off the tile and failed the top on one check,
 clock slew at TT (63.0 ps against 60 ps at 20 sequencer registers on one leaf of a gated clock),
@@ -35,8 +34,8 @@ What stays open, with its figure and cause in the records named:
 
 - The top's clock slew at TT in run release-1.2-a, and with it release 1.2 (`signoff/pending`,
   runs/release-1.2.rst).
-- The view check in a release build of the port strips, and the scan-shift and four-state benches,
-  which have no model for the strips' three-site tap cell (`signoff/pending`).
+- The scan-shift, netlist and four-state benches, which have no model for the strips' three-site
+  tap cell (`signoff/pending`).
 - The clock roots' rule is relaxed to the kit's spacing on M1 to M3 in the closing stage, because
   the router reads back its own tapered pin access without the taper. That cause was read in the
   router's source and not reproduced by itself (runs/release-1.2.rst).
@@ -76,7 +75,7 @@ runs/index.rst. The tile's figures equal release 1.0's.
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | release-1.1 (mutants) |
 | Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (24,903 placed); top 17,338 (24,218 placed) | release-1.1 (size) |
 | Power at TT, workload run | not specified | tile 3.85 mW; top 81.8 mW (SRAMs 39.9, tiles 30.8) | release-1.1 (power) |
-| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.9 to +1.9 ps; top -16.5 to +13.9 ps, 466 pin checks outside (listed); with the port strips (development build, not a release) tile -0.8 to +1.5 ps, top -2.4 to +2.6 ps | view-vs-flat-c; view-vs-flat-d |
+| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.9 to +1.9 ps; top -16.5 to +13.9 ps, 466 pin checks outside (listed); with the port strips (not a release) tile -0.8 to +1.5 ps, top -2.4 to +2.6 ps, none outside | view-vs-flat-c; release-1.2-a |
 
 ## Releases
 
