@@ -69,7 +69,7 @@ case $view in
       -e 's/^( *output +\[([0-9]+):0\] +scan_out;)/\1\n wire [\2:0] scan_out_bits;\n assign scan_out = scan_out_bits;/' \
       "$top_netlist" > "$out/final_rcu_top.v"
     sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$tile_netlist" > "$out/final_rcu_tile.v"
-    sources+=("$out/final_cells.v" "$cell_models/empty.v" "$root"/tb/models/ICG*.v "$out/final_rcu_tile.v"
+    sources+=("$out/final_cells.v" "$cell_models/empty.v" "$root/scripts/physical_cells.v" "$root"/tb/models/ICG*.v "$out/final_rcu_tile.v"
       "$out/final_rcu_top.v")
     ;;
 

@@ -62,7 +62,7 @@ for group in AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz OA_RV
 done
 yosys -q -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1 \
   || fail "no cell models from Liberty, see $out/cells.log"
-models=("$out/cells.v" "$cell_models/empty.v" "$root"/tb/models/*.v)
+models=("$out/cells.v" "$cell_models/empty.v" "$root/scripts/physical_cells.v" "$root"/tb/models/*.v)
 
 # every cell needs a model
 cat "${models[@]}" "$out/rcu_tile.v" | sed -nE 's/^ *module +([A-Za-z0-9_]+).*/\1/p' | sort -u > "$out/modeled.txt"

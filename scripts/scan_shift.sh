@@ -82,7 +82,7 @@ for group in AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz OA_RV
 done
 yosys -q -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noattr $run/cells.v" > "$run/cells.log" 2>&1 \
   || fail "no cell models from Liberty, see $run/cells.log"
-models=("$run/cells.v" "$cell_models/empty.v" "$root"/tb/models/*.v)
+models=("$run/cells.v" "$cell_models/empty.v" "$root/scripts/physical_cells.v" "$root"/tb/models/*.v)
 
 # chain trace
 trace_status=0
