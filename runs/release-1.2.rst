@@ -90,16 +90,16 @@ A fresh clone at commit c0a6f19 ran ``make signoff FLOW_THREADS=12 SIGNOFF_THREA
 The clock slew
 ==============
 
-The 20 pins are the sequencer's registers on one leaf of its gated clock
-(``clknet_2_0__leaf_u_replay.u_sequencer.frozen_clk``): ``a_read_clear``, ``a_read_valid``,
-``a_read_half``, ``a_read_address``, ``panel``, ``row``, ``group`` and ``void_block`` among them. The
-leaf's ``BUFx12f`` stands at (139.8, 154.2) um, at the centre gap, while its ten flops stand at x 97
-to 103 um, y 132 to 139 um, beside the A SRAM pairs, some 40 um west and 15 um south of it. The
-wire gives 63 ps at TT against the limit of 60 ps. The placement moved these registers west of
-where release 1.1 had them, towards the A SRAMs' address pins, and the tree builder kept the leaf
-buffer at the gap. No fix was made in this session: the leaf buffer must stand among its sinks
-(for example by placing the gated tree's leaf buffers at their sinks' centre before the tree's
-repair), and the release must then be built again. ``signoff/pending`` lists the check.
+The worst of the 20 pins, ``a_read_clear``, is on one leaf of the sequencer's gated clock
+(``clknet_2_0__leaf_u_replay.u_sequencer.frozen_clk``), with ``a_read_valid``, ``a_read_half``,
+``a_read_address``, ``panel``, ``row``, ``group`` and ``void_block``; the other pins over the limit
+were not traced one by one. The leaf's ``BUFx12f`` stands at (139.8, 154.2) um, at the centre gap,
+while its ten flops stand at x 97 to 103 um, y 132 to 139 um, beside the A SRAM pairs, some 40 um
+west and 15 um south of it. The wire gives 63 ps at TT against the limit of 60 ps. In release 1.1
+``a_read_clear`` stood at (110.6, 149.3) um, 14 um east and 15 um north of its place now, on a leaf
+of the same tree. No fix was made in this session: the leaf buffer must stand among its sinks (for
+example by placing the gated tree's leaf buffers at their sinks' centre before the tree's repair),
+and the release must then be built again. ``signoff/pending`` lists the check.
 
 The build from any checkout path
 ================================

@@ -22,9 +22,10 @@ Release 1.1 is the signed-off release (runs/release-1.1.rst); release 1.0 stays 
 
 Main puts a buffer at every signal pin of the top, in two strips of rows inside its north and
 west margins (doc/plan.rst, Floorplan), so that each port meets one cell next to it and the long
-nets across the north tile row lie inside the top. The top's timing views now meet the fixed bound of
-doc/plan.rst (Timing views) at every pin, corner and mode, as the tile's do (run release-1.2-a). The synthesis netlists no longer carry the checkout path, and
-the closing stage keeps the clock roots' non-default rule from M4 up. The first clean build of
+nets across the north tile row lie inside the top. The top's timing views now meet the fixed
+bound of doc/plan.rst (Timing views) at every pin, corner and mode, as the tile's do (run
+release-1.2-a). The synthesis netlists no longer carry the checkout path, and the closing stage
+keeps the clock roots' non-default rule from M4 up. The first clean build of
 release 1.2 (run release-1.2-a, commit c0a6f19) signed off the tile and failed the top on one check,
 clock slew at TT (63.0 ps against 60 ps at 20 sequencer registers on one leaf of a gated clock),
 with setup +9.6 ps and hold +4.8 ps. The mutants that survive the benches are argued in
@@ -49,8 +50,8 @@ its reason from the flat timing report: one hold register per tile (commit 3e155
 
 ## Targets and measured results
 
-The figures are those of release 1.1, the last signed-off release: the `make signoff` run at commit 9a87709 with
-`FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder in a fresh clone (run
+The figures are those of release 1.1, the last signed-off release: the `make signoff` run at
+commit 9a87709 with `FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder in a fresh clone (run
 release-1.1, runs/release-1.1.rst), and the `--release` runs on that build. Run names are rows of
 runs/index.rst. The tile's figures equal release 1.0's.
 
