@@ -97,7 +97,7 @@ a short net, and an output is driven by one buffer beside it.
      - \-
      - asynchronous
 
-The pin capacitances of the top's views as built (SS view, run release-1.2) are below. Every
+The pin capacitances of the top's views as built (SS view, run release-1.2-a) are below. Every
 output is driven by its own buffer (``BUFx4``) beside the pin.
 
 .. list-table::
