@@ -642,6 +642,16 @@ router's count. A dash means the stage was not reached.
      - 0
      - 3,446 tile, 3,194 top (logic)
      - ``release-1.2.rst`` (tile PASS, equal to 1.1; top FAIL on clock slew at TT, 63.0 ps at 20 pins; flat timing, IR, SLVT and view check pass; scan shift, netlist bench and four-state fail, no model for the strips' three-site tap cell)
+   * - bench-model
+     - both
+     - scan shift, netlist bench and four-state at 7a87a10 on the netlists of release-1.2-a
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst`` (all three pass with the strips' tap cell modelled)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and

@@ -9,7 +9,8 @@ so the top's views missed the bound of doc/plan.rst (Timing views) at 466 pin ch
 now stand in two strips of rows inside the top's margins, at their pins, and the long nets lie
 behind them inside the top. The release is not made yet. Its first clean build, one ``make signoff`` from a fresh
 clone of commit c0a6f19 (run release-1.2-a), signed off the tile and failed the top on one check,
-clock slew at TT, and three project benches failed for want of a cell model (below). The top's
+clock slew at TT, and three project benches failed for want of a cell model, which was then
+added and the benches passed on its netlists (below). The top's
 views met the bound at every pin. The RTL is release 1.1's.
 
 What changed from 1.1
@@ -84,8 +85,11 @@ A fresh clone at commit c0a6f19 ran ``make signoff FLOW_THREADS=12 SIGNOFF_THREA
      - flat timing PASS; IR sum PASS; SLVT share PASS (tile 1.53%, top 0.06%); scan shift and
        four-state FAIL, because their benches have no model for ``TAPCELL_WITH_FILLER``, the
        three-site tap cell of the strips' fill (the kit's ``empty.v`` models only ``TAPCELL``);
-       the netlist bench failed for the same reason. The fix, an empty model of that physical-only
-       cell in the three benches, is not made yet. The view check passed (below)
+       the netlist bench failed for the same reason. The view check passed (below). Commit 7a87a10
+       gives the cell an empty model (``scripts/physical_cells.v``); the three benches, run again at
+       that commit on this build's netlists (run bench-model), passed: 54 chains shift, holds,
+       results and workload pass with 32.000 products per term per cycle, and four-state checks
+       196 cycles
 
 The clock slew
 ==============

@@ -35,8 +35,6 @@ What stays open, with its figure and cause in the records named:
 
 - The top's clock slew at TT in run release-1.2-a, and with it release 1.2 (`signoff/pending`,
   runs/release-1.2.rst).
-- The scan-shift, netlist and four-state benches, which have no model for the strips' three-site
-  tap cell (`signoff/pending`).
 - The clock roots' rule is relaxed to the kit's spacing on M1 to M3 in the closing stage, because
   the router reads back its own tapered pin access without the taper. That cause was read in the
   router's source and not reproduced by itself (runs/release-1.2.rst).
