@@ -147,6 +147,47 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+
+# Each leaf buffer stands at the centre of its sinks. The builder sets a leaf at its branch point,
+# which on a small gated tree can lie far from the registers that the leaf drives, and the leaf's
+# wire then carries their whole spread.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[string match clkbuf_* [$sink getName]] || [string match clock_* [$sink getName]]
+        || [string match ICG* [[$sink getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || [llength $xs] == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set offset [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2))
+    / double($dbu)}]
+  if {$offset > $leaf_buffer_reach} {
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    puts [format "clock: %s moved %.1f um to the centre of its %d sinks" [$inst getName] $offset [llength $xs]]
+    incr moved
+  }
+}
+puts "clock: $moved leaf buffers moved"
 estimate_parasitics -placement
 
 # tap of each register, found up its clock path

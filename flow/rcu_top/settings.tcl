@@ -44,6 +44,10 @@ set tap_delay_buffer BUFx2_ASAP7_75t_L
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set tap_delay_stages 4
 set balance_rounds 4
+# A leaf buffer further than this from the centre of its sinks is moved there. In release-1.2-a every
+# leaf within 23 um of that centre gave its registers under 50 ps of slew at TT; the two gated
+# leaves at 33 and 59 um gave 60 to 63 ps, over the limit of 60 ps.
+set leaf_buffer_reach 25.0
 
 # timing repair
 # slew and capacitance are repaired 20% inside their limits, since detailed routing lengthens some wires
