@@ -97,8 +97,9 @@ a short net, and an output is driven by one buffer beside it.
      - \-
      - asynchronous
 
-The pin capacitances of the top's views as built (SS view, run release-1.2-a) are below. Every
-output is driven by its own buffer (``BUFx4``) beside the pin.
+The pin capacitances of the top's views as built (SS view, run release-1.2-a) are below, as
+``scripts/pin_capacitance.py`` reads them from the view. Every output is driven by its own buffer
+(``BUFx4``) beside the pin.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +303,7 @@ minus flat, so a positive one is optimistic. The first table of a level gives, f
 pins, the lowest and the highest difference at the group's worst pin over the six corners and
 modes, and the number of pin checks outside the bound in all of them. The second gives the same by
 corner and mode. ``build/checks/view_vs_flat/summary.tsv`` holds every group at every corner and
-mode.
+mode, and ``scripts/view_tables.py`` prints the tables from it.
 
 Release 1.1's views (run view-vs-flat-c) held the tile within -0.9 and +1.9 ps and missed the bound
 at 466 pin checks of the top's tap, result and scan inputs, whose nets then ran 20 to 23 fF behind

@@ -326,6 +326,14 @@ spread over 23.1 ps at SS at the tree stage, and their late arrivals over 22.5 p
 and flat timing from the corner pin gives 484.2 ps of insertion and 76.1 ps of skew over all flops
 at SS (runs top-signoff-3 and flat-timing-3).
 
+Below the band's register taps and its clock gates the tree builder makes the trees itself, and
+sets each leaf buffer at its branch point. On a small gated tree whose registers lie in two groups
+that point can be far from both. A leaf buffer more than 25 um from the centre of its sinks'
+bounding box is therefore moved to that centre before the tree is balanced. In run release-1.2-a
+(commit c0a6f19) two leaves of the sequencer's gated tree stood 33 and 59 um from their registers
+and gave them 60 to 63 ps of clock slew at TT, over the limit of 60 ps. Every other leaf stood
+within 23 um of its sinks' centre, and none of its registers saw 50 ps.
+
 The tree builder gives the clock root nets a non-default rule of double spacing (twice the
 minimum spacing, one track pitch on ASAP7). The first detailed route tapers these nets to the
 kit's spacing where they reach their pins, but the taper is not kept in the database, so a later
