@@ -41,15 +41,18 @@ proc layer_level {name} {
 }
 
 # the next scan input or scan output port on a net, through buffers and inverters that repair added
-# (the final top has chains of a port buffer and seven hold buffers ahead of a chain's first flop)
+# (the final top has chains of a port buffer and seven hold buffers ahead of a chain's first flop),
+# as far as they go; each net is visited once
 proc next_scan_stop {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+  set visited {}
+  while {[llength $nets]} {
     set further {}
     foreach net $nets {
-      if {$net eq "NULL"} {
+      if {$net eq "NULL" || [dict exists $visited $net]} {
         continue
       }
+      dict set visited $net 1
       foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [list flop [$iterm getInst]]
@@ -471,9 +474,14 @@ verdict [expr {$unchained == 0 && $repeated == 0}] scan:coverage "[dict size $sc
 proc reached_pins {net} {
   set pins {}
   set nets [list $net]
-  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+  set visited {}
+  while {[llength $nets]} {
     set further {}
     foreach net $nets {
+      if {$net eq "NULL" || [dict exists $visited $net]} {
+        continue
+      }
+      dict set visited $net 1
       foreach bterm [$net getBTerms] {
         lappend pins [$bterm getName]
       }
