@@ -97,7 +97,7 @@ a short net, and an output is driven by one buffer beside it.
      - \-
      - asynchronous
 
-The pin capacitances of the top's views as built (SS view, run release-1.2-a) are below, as
+The pin capacitances of the top's views as built (SS view, run release-1.2-b) are below, as
 ``scripts/pin_capacitance.py`` reads them from the view. Every output is driven by its own buffer
 (``BUFx4``) beside the pin.
 
@@ -110,13 +110,13 @@ The pin capacitances of the top's views as built (SS view, run release-1.2-a) ar
      - First cell
    * - ``a_*``, ``b_*``, ``step_*``, ``res_*`` (but ``res_valid``), ``scan_in``, APB, ``rst_n``,
        ``apb_presetn``, 623 pins
-     - 0.59 to 0.67
+     - 0.59 to 0.66
      - its own ``BUFx4`` at the pin
    * - ``res_valid``, ``scan_en``
-     - 2.35, 2.25
+     - 2.32, 2.25
      - its own ``BUFx16f``, which repair chose for their fan-out
    * - ``clk``, ``apb_pclk``
-     - 8.53, 6.87
+     - 8.82, 6.85
      - the clock tree's root, without a port buffer
    * - ``a_scale``, ``b_scale``, ``apb_paddr[1:0]``, ``apb_pwdata[4]``, 19 pins
      - 0
@@ -296,10 +296,8 @@ less slack through the view than flat, and at most 3 ps more, on every setup and
   their views.
 * Reconvergence credit is off in both sessions, as it is when the views are written.
 
-The figures below come from the view check of run release-1.2-a (runs/release-1.2.rst), on its
-layouts and the sign-off command's SPEF. Run view-vs-flat-d, on the development build with the
-flow's extraction, gave the same table line for line. A difference is view
-minus flat, so a positive one is optimistic. The first table of a level gives, for each group of
+The figures below come from the view check of run release-1.2-b (runs/release-1.2.rst), on its
+layouts and the sign-off command's SPEF. A difference is view minus flat, so a positive one is optimistic. The first table of a level gives, for each group of
 pins, the lowest and the highest difference at the group's worst pin over the six corners and
 modes, and the number of pin checks outside the bound in all of them. The second gives the same by
 corner and mode. ``build/checks/view_vs_flat/summary.tsv`` holds every group at every corner and
@@ -307,7 +305,10 @@ mode, and ``scripts/view_tables.py`` prints the tables from it.
 
 Release 1.1's views (run view-vs-flat-c) held the tile within -0.9 and +1.9 ps and missed the bound
 at 466 pin checks of the top's tap, result and scan inputs, whose nets then ran 20 to 23 fF behind
-the pin (hold up to 13.9 ps optimistic). With the buffers at the pins every check is inside.
+the pin (hold up to 13.9 ps optimistic). With the buffers at the pins every check is inside: the
+tile within -0.8 and +1.9 ps, the top within -2.6 and +2.9 ps. The top's closest check to the
+bound is the hold of ``scan_out`` at SS in shift mode, 2.9 ps optimistic against 3 ps; run
+release-1.2-a read +2.55 ps there (tile -0.8 to +1.5 ps, top -2.4 to +2.6 ps).
 
 ``rcu_tile`` (eight copies, 1,672 pins):
 
@@ -325,40 +326,40 @@ the pin (hold up to 13.9 ps optimistic). With the buffers at the pins every chec
      - -0.6 to +0.0
      - none
    * - ``cev_*``
-     - -0.5 to +0.4
-     - +0.4 to +1.2
+     - -0.5 to +0.9
+     - +0.4 to +1.1
      - none
    * - ``hold``
      - +0.6 to +0.8
      - -0.8 to -0.6
      - none
    * - ``parity_error``
-     - -0.4 to +0.0
-     - +0.3 to +0.7
+     - -0.5 to -0.1
+     - +0.5 to +1.2
      - none
    * - ``res_*``
      - +0.6 to +1.0
      - -0.7 to -0.4
      - none
    * - ``rev_*``
-     - -0.5 to +0.7
-     - +0.3 to +1.2
+     - -0.5 to +0.6
+     - +0.3 to +1.0
      - none
    * - ``rst``
      - +0.6 to +0.9
      - -0.7 to -0.6
      - none
    * - ``step_*``
-     - +0.6 to +0.9
+     - +0.5 to +0.9
      - -0.7 to +0.1
      - none
    * - ``scan_in``
-     - +0.5 to +0.8
-     - -0.5 to -0.4
+     - +0.7 to +0.9
+     - -0.5 to -0.3
      - none
    * - ``scan_out``
-     - +0.8 to +1.5
-     - +0.5 to +0.9
+     - +0.8 to +1.9
+     - +0.6 to +1.1
      - none
 
 .. list-table::
@@ -373,23 +374,23 @@ the pin (hold up to 13.9 ps optimistic). With the buffers at the pins every chec
 
    * - SS
      - func
-     - -0.5 to +1.0
+     - -0.5 to +0.9
      - -0.8 to +1.2
      - none
    * - SS
      - shift
-     - -0.5 to +1.0
+     - -0.5 to +0.9
      - -0.8 to +1.2
      - none
    * - TT
      - func
      - -0.5 to +1.0
-     - -0.7 to +0.7
+     - -0.7 to +0.6
      - none
    * - TT
      - shift
-     - -0.5 to +1.5
-     - -0.7 to +0.7
+     - -0.5 to +1.4
+     - -0.7 to +0.8
      - none
    * - FF
      - func
@@ -398,8 +399,8 @@ the pin (hold up to 13.9 ps optimistic). With the buffers at the pins every chec
      - none
    * - FF
      - shift
-     - -0.4 to +1.5
-     - -0.6 to +0.5
+     - -0.4 to +1.9
+     - -0.6 to +0.6
      - none
 
 ``rcu_top`` (772 ports):
@@ -414,8 +415,8 @@ the pin (hold up to 13.9 ps optimistic). With the buffers at the pins every chec
      - Pin checks outside
 
    * - ``a_*``
-     - +1.1 to +1.7
-     - -2.1 to -1.4
+     - +1.2 to +1.8
+     - -2.3 to -1.5
      - none
    * - APB inputs
      - +0.7 to +1.0
@@ -430,28 +431,28 @@ the pin (hold up to 13.9 ps optimistic). With the buffers at the pins every chec
      - \-
      - none
    * - ``b_*``
-     - +1.1 to +1.7
-     - -2.1 to -1.4
+     - +1.2 to +1.8
+     - -2.3 to -1.5
      - none
    * - ``mis_*``
-     - -2.4 to -1.4
-     - +1.1 to +1.9
+     - -2.6 to -1.6
+     - +1.2 to +2.1
      - none
    * - ``res_*``
-     - +0.9 to +1.8
-     - -2.1 to -1.3
+     - +1.1 to +1.9
+     - -2.3 to -1.5
      - none
    * - ``step_*``
-     - +1.1 to +1.7
-     - -2.1 to -1.4
+     - +1.2 to +1.8
+     - -2.3 to -1.5
      - none
    * - ``scan_in``
-     - +1.5 to +2.3
+     - +1.9 to +2.5
      - -1.3 to -0.9
      - none
    * - ``scan_out``
-     - -1.3 to +0.1
-     - +1.6 to +2.5
+     - -1.4 to +0.3
+     - +1.8 to +2.9
      - none
 
 .. list-table::
@@ -466,33 +467,33 @@ the pin (hold up to 13.9 ps optimistic). With the buffers at the pins every chec
 
    * - SS
      - func
-     - -2.4 to +1.8
-     - -2.1 to +1.9
+     - -2.6 to +1.9
+     - -2.3 to +2.1
      - none
    * - SS
      - shift
-     - -2.4 to +2.3
-     - -2.1 to +2.5
+     - -2.6 to +2.5
+     - -2.3 to +2.9
      - none
    * - TT
      - func
-     - -2.2 to +1.5
-     - -1.9 to +1.7
+     - -2.3 to +1.6
+     - -2.0 to +1.9
      - none
    * - TT
      - shift
-     - -2.2 to +2.1
-     - -1.9 to +2.1
+     - -2.3 to +2.4
+     - -2.0 to +2.5
      - none
    * - FF
      - func
-     - -1.7 to +1.1
-     - -1.4 to +1.3
+     - -1.8 to +1.2
+     - -1.5 to +1.5
      - none
    * - FF
      - shift
-     - -1.7 to +1.5
-     - -1.4 to +1.6
+     - -1.8 to +1.9
+     - -1.5 to +1.8
      - none
 
 What a view leaves out

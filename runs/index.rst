@@ -652,8 +652,38 @@ router's count. A dash means the stage was not reached.
      - \-
      - \-
      - ``release-1.2.rst`` (all three pass with the strips' tap cell modelled)
+   * - leaf-trace
+     - rcu_top
+     - clock slew of every register clock pin at TT, release-1.2-a's layout and TT SPEF; leaf distances after the tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst`` (20 pins over 60 ps, all on two gated leaves 32.8 and 58.8 um from their sinks' centre; no other pin over 50 ps)
+   * - leaf-dev
+     - rcu_top
+     - tree to finish at 9b907ec from release-1.2-a's placed top, 4 threads, flow extraction
+     - +7.2
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - \-
+     - ``release-1.2.rst`` (two leaves moved; global route +2.64 ps; worst TT clock slew 31.9 ps)
+   * - release-1.2-b
+     - both
+     - make signoff from a fresh clone at 9b907ec
+     - +7.7 tile, +7.2 top
+     - 0
+     - +7.3 tile, +5.8 top
+     - 0
+     - 0
+     - 3,446 tile, 3,194 top (logic)
+     - ``release-1.2.rst`` (tile PASS; top FAIL on the stale pending row of the clock slew alone, slew 31.9 ps; every project check passes, views within -0.8 to +1.9 ps tile and -2.6 to +2.9 ps top)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and
-``rcu_top_routed.png`` the routed top of run release-1.2-a, ``rcu_top_port_strips.png`` its northwest corner, both from the flow's
+``rcu_top_routed.png`` the routed top of run release-1.2-b, ``rcu_top_port_strips.png`` its northwest corner, both from the flow's
 image step, scaled down.

@@ -7,11 +7,21 @@ views hold at every pin. In release 1.1 the buffer of a north-edge input stood i
 20 to 23 fF of net across the north tile row, and an input pin in Liberty is one lumped capacitance,
 so the top's views missed the bound of doc/plan.rst (Timing views) at 466 pin checks. The buffers
 now stand in two strips of rows inside the top's margins, at their pins, and the long nets lie
-behind them inside the top. The release is not made yet. Its first clean build, one ``make signoff`` from a fresh
-clone of commit c0a6f19 (run release-1.2-a), signed off the tile and failed the top on one check,
-clock slew at TT, and three project benches failed for want of a cell model, which was then
-added and the benches passed on its netlists (below). The top's
-views met the bound at every pin. The RTL is release 1.1's.
+behind them inside the top. The RTL is release 1.1's.
+
+The release is not made yet. Two clean builds, each one ``make signoff`` from a fresh clone, were
+run:
+
+* Run release-1.2-a (commit c0a6f19) signed off the tile and failed the top on one check, clock
+  slew at TT, at two leaf buffers of a gated clock that stood 33 and 59 um from their registers.
+  Three project benches failed for want of a cell model, which was then added; the benches passed
+  on its netlists.
+* Run release-1.2-b (commit 9b907ec) moves such leaf buffers to their sinks. The clock slew at TT
+  fell to 31.9 ps, and every check of the sign-off command and of the project passed (below), but
+  ``make signoff`` still exited non-zero: ``signoff/pending`` at that commit still listed the clock
+  slew, and the sign-off command fails a pending row under which nothing fails. The row was removed
+  after the run. No flow input changed, but the release needs one clean build of the commit it
+  is made at, so a third build is still to run.
 
 What changed from 1.1
 =====================
@@ -51,11 +61,21 @@ What changed from 1.1
        traces scan chains through up to 32 buffers (the final top has a chain head behind eight).
        The view check's chip context counts the APB port, ``irq`` and chain 53 from the mean
        ``apb_pclk`` arrival at the top's APB registers instead of the ideal edge.
+   * - Clock tree
+     - A leaf buffer of the top's own trees that stands more than 25 um from the centre of its
+       sinks is moved there before the tree is balanced (doc/plan.rst, Clocks and modes). In the
+       top of run release-1.2-b that moved two leaves of the sequencer's gated clock.
    * - Constraints
      - The tile's unused ``::timing_model_view`` branches are removed; nothing timed changes.
+   * - Benches
+     - Scan shift, the netlist bench and four-state model the strips' three-site tap cell
+       (``TAPCELL_WITH_FILLER``) as an empty cell (``scripts/physical_cells.v``).
 
 How it was built
 ================
+
+The first clean build (run release-1.2-a)
+-----------------------------------------
 
 A fresh clone at commit c0a6f19 ran ``make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12`` with
 ``build/`` a link to an empty folder, on 15 cores, from 17:43 (run release-1.2-a).
@@ -91,19 +111,92 @@ A fresh clone at commit c0a6f19 ran ``make signoff FLOW_THREADS=12 SIGNOFF_THREA
        results and workload pass with 32.000 products per term per cycle, and four-state checks
        196 cycles
 
+The second clean build (run release-1.2-b)
+------------------------------------------
+
+A fresh clone at commit 9b907ec ran ``make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12`` with
+``build/`` a link to an empty folder, on 15 cores, from 22:18; the sign-off runs ended at 01:24.
+
+* The tile's final netlist, database, LEF and Liberty views are equal by MD5 to release-1.2-a's,
+  and so to release 1.1's.
+* The top placed as in release-1.2-a (the same ``5_place.odb``). Its tree stage moved the two
+  leaves, and from there the top equals run leaf-dev's by MD5 (``8_route.odb``, ``8_eco.odb`` and
+  ``final.odb``), with the stage figures given below (The clock slew).
+* The floorplan check passed on the placed and on the final top: 753 port buffers, the farthest
+  1.31 um from its pin, no other cell in the strips, 6 chains and 48 tile chains through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/rcu_tile.toml --record``
+     - SIGNOFF PASS, 27 checks passed
+   * - ``signoff run signoff/rcu_top.toml --record``
+     - SIGNOFF FAIL, 28 checks passed, on ``clocks`` alone, and there on one item: ``pending/*``,
+       "nothing fails under the pending row rcu_top:clocks: remove the row". Every clock item
+       passed: slew at TT 31.9 ps (limit 60), port skew 22.5 ps at SS (limit 47.2). Setup +7.2 ps
+       at SS, hold +5.8 ps at FF, DRC 0, LVS and equivalence pass.
+   * - project checks
+     - flat timing PASS (setup +6.7 ps at SS, hold +6.5 ps at FF; 483.1 ps insertion and 61.8 ps
+       skew at SS; engine port registers 421.4 to 461.0 ps at SS, 0 outside); IR sum PASS
+       (1.576% VDD, 1.725% VSS); SLVT share PASS (tile 1.53%, top 0.00%); scan shift PASS
+       (54 chains); netlist bench PASS (holds, results and
+       workload, 32.000 products per term per cycle, latency 10 cycles, hold response 1); four-state
+       PASS (196 cycles); self-tests PASS; view check PASS (0 problems; tile -0.8 to +1.9 ps,
+       top -2.6 to +2.9 ps) with its self-test
+   * - ``make signoff``
+     - exit status 2, from the top's sign-off run alone
+
 The clock slew
 ==============
 
-The worst of the 20 pins, ``a_read_clear``, is on one leaf of the sequencer's gated clock
-(``clknet_2_0__leaf_u_replay.u_sequencer.frozen_clk``), with ``a_read_valid``, ``a_read_half``,
-``a_read_address``, ``panel``, ``row``, ``group`` and ``void_block``; the other pins over the limit
-were not traced one by one. The leaf's ``BUFx12f`` stands at (139.8, 154.2) um, at the centre gap,
-while its ten flops stand at x 97 to 103 um, y 132 to 139 um, beside the A SRAM pairs, some 40 um
-west and 15 um south of it. The wire gives 63 ps at TT against the limit of 60 ps. In release 1.1
-``a_read_clear`` stood at (110.6, 149.3) um, 14 um east and 15 um north of its place now, on a leaf
-of the same tree. No fix was made in this session: the leaf buffer must stand among its sinks (for
-example by placing the gated tree's leaf buffers at their sinks' centre before the tree's repair),
-and the release must then be built again. ``signoff/pending`` lists the check.
+In run release-1.2-a the clock slew at TT was 63.0 ps, against the limit of 60 ps, at 20 of 3,232
+register clock pins. All 20 are sequencer registers on two leaves of the sequencer's gated clock,
+``clknet_2_0__leaf_u_replay.u_sequencer.frozen_clk`` (``a_read_clear`` at 63.0 ps, with
+``a_read_address``, ``a_read_half``, ``a_read_valid``, ``row``, ``panel``, ``group`` and
+``void_block``) and ``clknet_2_1__leaf_u_replay.u_sequencer.frozen_clk`` (``a_read_panel`` at
+61.4 ps, with ``a_read_address``, ``a_read_complete``, ``a_read_row``, ``group`` and ``row``). This was read
+pin by pin in OpenSTA on the release-1.2-a layout with the sign-off command's TT SPEF and the
+functional constraints (run leaf-trace); no other register clock pin was over 50 ps.
+
+The tree builder had set both leaves, ``BUFx12f``, at their branch point near the centre gap,
+(139.8, 154.2) and (139.9, 156.6) um, while their 24 registers stand at x 97 to 103 um and
+y 132 to 141 um, beside the A SRAM pairs. The first leaf also drives a dummy load of the tree
+builder (``clkload21``, ``INVx3``) beside itself. On the placed top after the tree, the two leaves stood
+32.8 and 58.8 um (x plus y) from the centre of their sinks' bounding box; every other one of the
+203 leaves of the top's own trees stood within 23.3 um of it. In release 1.1 ``a_read_clear``
+stood at (110.6, 149.3) um, on a leaf of the same tree, and the slew passed.
+
+Commit 9b907ec moves a leaf buffer that stands more than 25 um from the centre of its sinks to that
+centre, right after the tree builder, before the tree is balanced and legalized
+(``flow/rcu_top/cts.tcl``, ``leaf_buffer_reach`` in ``flow/rcu_top/settings.tcl``). The 25 um lies
+between the 23.3 um of the farthest leaf whose registers stayed under 50 ps and the 32.8 um of the
+nearer failing leaf.
+
+Run leaf-dev built the top with that commit from the development build's placed top, which equals
+release-1.2-a's by MD5, at 4 threads through the closing stage and the finish, on release 1.1's
+tile views, which release-1.2-a's and release-1.2-b's equal:
+
+* The tree stage moved exactly the two leaves, by 32.8 and 59.0 um. The second now stands among
+  its registers at (98.8, 138.8) um. The first stands at (118.0, 146.1) um, half way, because the
+  centre of its sinks counts the dummy load, which stayed where it was. After the stage no leaf
+  stood more than 23.3 um from its sinks' centre, and the slack after the tree was the same as in
+  release-1.2-a, +5.32 ps setup and +11.00 ps hold.
+* Global route read +2.64 ps setup and +10.34 ps hold after its repair, against -5.14 and +8.59 ps
+  in release-1.2-a. Hold repair put in 1,318 buffers after the tree (1,196 endpoints), and 699 and
+  100 at global route.
+* Detailed route ended with 0 markers (6,117, 698, 423, 19, 3, 3, 2, 0). The closing stage swapped
+  7 cells, put 12 delay cells on 12 hold endpoints under 5 ps, kept the rule on the 18 clock roots
+  and routed with 22, 2, 2 and 0 markers. The flow's final report gave +7.22 ps setup and +5.67 ps
+  hold.
+* On the routed top with the closing stage's extraction (``8_eco.spef``) the worst register clock
+  slew at TT was 31.9 ps, at ``a_read_clear``.
+
+Run release-1.2-b then built the same top from a fresh clone: its routed top equals leaf-dev's by
+MD5 (``8_route.odb``), though it ran at 12 threads, and the sign-off command read 31.9 ps at TT,
+0 of 3,232 pins over.
 
 The build from any checkout path
 ================================
@@ -197,68 +290,87 @@ these was found in the development build, before their top was built; none is a 
 Figures against 1.1
 ===================
 
-From the sign-off runs of release 1.1 and of run release-1.2-a, and the flow's reports.
+From the sign-off runs of release 1.1 and of runs release-1.2-a and release-1.2-b, and the flow's
+reports. Run release-1.2-b is not a release, but its layouts are those that release 1.2 is to be
+built from, since no flow input changed after it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Release 1.1
      - Run release-1.2-a
+     - Run release-1.2-b
    * - top setup slack, SS
      - +13.4 ps
      - +9.6 ps
+     - +7.2 ps
    * - top hold slack, FF
      - +6.4 ps
      - +4.8 ps
+     - +5.8 ps
    * - top clock slew, TT
      - within 60 ps
      - 63.0 ps at 20 pins (fail)
+     - 31.9 ps
    * - top cell area (sign-off)
      - 3,240.65 um\ :sup:`2`
      - 3,194.2 um\ :sup:`2`
+     - 3,193.7 um\ :sup:`2`
    * - top wire length
      - 357,241 um
      - 361,890 um
+     - 361,518 um
    * - top power at TT, workload
      - 81.8 mW
+     - 81.9 mW
      - 81.9 mW
    * - hold buffers after the tree
      - 1,510 (1,183 endpoints)
      - 1,329 (1,198 endpoints)
+     - 1,318 (1,196 endpoints)
    * - hold buffers at global route, two rounds
      - 640 and 223
      - 667 and 123
+     - 699 and 100
    * - closing stage
      - 68 cells swapped, 8 delay cells
      - 20 cells swapped, 17 delay cells
+     - 7 cells swapped, 12 delay cells
    * - port buffers (final)
      - 752, in the band; 362 ports met a hold buffer first
      - 753, at their pins: 746 BUFx4 (L), 5 BUFx4 (R), 2 BUFx16f
-   * - top pin capacitance, tap, result and scan inputs
+     - 753, at their pins: 744 BUFx4 (L), 7 BUFx4 (R), 2 BUFx16f
+   * - top pin capacitance at SS, tap, result and scan inputs
      - up to 30.5 fF
-     - 0.59 to 0.67 fF (``res_valid`` 2.35)
+     - 0.59 to 0.65 fF (``res_valid`` 2.35)
+     - 0.59 to 0.66 fF (``res_valid`` 2.32)
 
-The top's hold repair put 181 fewer buffers in after the tree and 73 fewer at global route. Hold
-repair no longer puts cells between a pin and its port buffer, because the net there is held, so
-the 362 hold buffers that stood first at 1.1's ports are gone and their delay lies behind the
-buffers. The cell area is 46 um\ :sup:`2` smaller and the power 0.1 mW higher.
+Against 1.1, the top of run release-1.2-b had 192 fewer hold buffers after the tree and 64 fewer
+at global route. Hold repair no longer puts cells between a pin and its port buffer, because the
+net there is held, so the 362 hold buffers that stood first at 1.1's ports are gone and their delay
+lies behind the buffers. The cell area is 47 um\ :sup:`2` smaller and the power 0.1 mW higher.
+The pin capacitances are read from the SS view by ``scripts/pin_capacitance.py``; an earlier
+version of this record gave 0.67 fF as the top of release-1.2-a's range, where the script reads
+0.653 fF from that view.
 
 Views
 =====
 
-The view check of run release-1.2-a, on its layouts and the sign-off command's SPEF, passed: every
-pin check of both levels lies inside the bound at SS, TT and FF in both modes: the tile within
--0.8 and +1.5 ps, the top within -2.4 and +2.6 ps. The top's tap, result and scan inputs, 466 checks
-outside the bound in 1.1, are within -2.1 and +2.3 ps. The tables are in doc/integration.rst (How
-the views were checked). The development build's check (run view-vs-flat-d, flow extraction) gave
-the same summary line for line. The APB context now counts from the mean ``apb_pclk`` arrival, which the
-check measured at 68.5, 52.2 and 42.9 ps at SS, TT and FF.
+The view check of run release-1.2-b, on its layouts and the sign-off command's SPEF, passed: every
+pin check of both levels lies inside the bound at SS, TT and FF in both modes, the tile within
+-0.8 and +1.9 ps and the top within -2.6 and +2.9 ps. The top's tap, result, step and scan inputs,
+466 checks outside the bound in 1.1, are within -2.3 and +2.5 ps. The closest check to the bound
+is the hold of ``scan_out`` at SS in shift mode, 2.9 ps optimistic against 3 ps (+2.55 ps in run
+release-1.2-a, whose view check gave the tile -0.8 to +1.5 ps and the top -2.4 to +2.6 ps). The
+tables are in doc/integration.rst (How the views were checked), printed by
+``scripts/view_tables.py`` from the check's summary. The APB context counts from the mean
+``apb_pclk`` arrival, which the check measured at 68.0, 51.7 and 42.4 ps at SS, TT and FF.
 
 .. image:: rcu_top_port_strips.png
 
-The northwest corner of the routed top (the image step's ``port_strips.png``, scaled down, fill
+The northwest corner of the routed top of run release-1.2-b (the image step's ``port_strips.png``, scaled down, fill
 cells hidden): the west strip runs up the left edge and the north strip along the top, with the
 port buffers among the fill, the north tile ``u_tile0`` below and right, and the power straps
 over all.

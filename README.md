@@ -23,21 +23,28 @@ Release 1.1 is the signed-off release (runs/release-1.1.rst); release 1.0 stays 
 Main puts a buffer at every signal pin of the top, in two strips of rows inside its north and
 west margins (doc/plan.rst, Floorplan), so that each port meets one cell next to it and the long
 nets across the north tile row lie inside the top. The top's timing views now meet the fixed
-bound of doc/plan.rst (Timing views) at every pin, corner and mode, as the tile's do (run
-release-1.2-a). The synthesis netlists no longer carry the checkout path, and the closing stage
-keeps the clock roots' non-default rule from M4 up. The first clean build of
-release 1.2 (run release-1.2-a, commit c0a6f19) signed off the tile and failed the top on one check,
-clock slew at TT (63.0 ps against 60 ps at 20 sequencer registers on one leaf of a gated clock),
-with setup +9.6 ps and hold +4.8 ps. The mutants that survive the benches are argued in
+bound of doc/plan.rst (Timing views) at every pin, corner and mode, as the tile's do. The synthesis
+netlists no longer carry the checkout path, the closing stage keeps the clock roots' non-default
+rule from M4 up, and the top's leaf clock buffers stand at their sinks. Two clean builds of
+release 1.2 were run. The first (run release-1.2-a, commit c0a6f19) failed the top's clock slew at
+TT, 63.0 ps against 60 ps at two leaves of a gated clock that stood far from their registers. The
+second (run release-1.2-b, commit 9b907ec) moves such leaves to their sinks and read 31.9 ps. Every
+check of the sign-off command and of the project passed there but one: `signoff/pending` still
+listed the fixed clock slew, and the sign-off command fails a pending row under which nothing
+fails. The row is removed since. The mutants that survive the benches are argued in
 doc/design_review.rst (rows M1 to M4).
 
 What stays open, with its figure and cause in the records named:
 
-- The top's clock slew at TT in run release-1.2-a, and with it release 1.2 (`signoff/pending`,
-  runs/release-1.2.rst).
+- Release 1.2 itself: one clean `make signoff` at the commit that it is made at, then
+  `signoff run --release` at both levels and `make handoff` (runs/release-1.2.rst).
 - The clock roots' rule is relaxed to the kit's spacing on M1 to M3 in the closing stage, because
   the router reads back its own tapered pin access without the taper. That cause was read in the
   router's source and not reproduced by itself (runs/release-1.2.rst).
+- The top's view of `scan_out` holds 2.9 ps optimistic at SS in shift mode, against the bound of
+  3 ps, in run release-1.2-b (doc/integration.rst, How the views were checked).
+- The leaf clock buffer move counts the tree builder's dummy loads among a leaf's sinks, so one
+  moved leaf stands half way between its registers and its dummy load (runs/release-1.2.rst).
 - `crossings` lists the paths from `scan_in` to the tiles' chain heads in functional mode as
   listed, not verified.
 - The SRAMs are abstract models, so power and IR near them are estimates, and no dynamic IR,
@@ -74,7 +81,7 @@ runs/index.rst. The tile's figures equal release 1.0's.
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | release-1.1 (mutants) |
 | Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (24,903 placed); top 17,338 (24,218 placed) | release-1.1 (size) |
 | Power at TT, workload run | not specified | tile 3.85 mW; top 81.8 mW (SRAMs 39.9, tiles 30.8) | release-1.1 (power) |
-| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.9 to +1.9 ps; top -16.5 to +13.9 ps, 466 pin checks outside (listed); with the port strips (not a release) tile -0.8 to +1.5 ps, top -2.4 to +2.6 ps, none outside | view-vs-flat-c; release-1.2-a |
+| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.9 to +1.9 ps; top -16.5 to +13.9 ps, 466 pin checks outside (listed); with the port strips (not a release) tile -0.8 to +1.9 ps, top -2.6 to +2.9 ps, none outside | view-vs-flat-c; release-1.2-b |
 
 ## Releases
 
@@ -86,7 +93,7 @@ empty build folder, then `signoff run --release` at both levels and `make handof
 |---|---|---|---|---|
 | 1.0 | 654ab7f (`--release` at d42e572) | Both levels signed off; views from `write_timing_model` | SIGNOFF PASS at both levels, every project check passing | runs/release-1.0.rst, runs/release-1.0-manifest.tsv |
 | 1.1 | 9a87709 (`--release` at 053614a) | Views written by `flow/view_liberty.tcl` and checked against flat timing at both levels; the top rebuilt on the tile's new views; the closing stage without the clock roots' non-default rule | SIGNOFF PASS at both levels, also with `--release`; every project check passing but the view check at the top's long input nets (listed in `signoff/pending`) | runs/release-1.1.rst, runs/release-1.1-manifest.tsv |
-| 1.2 | not made: the first clean build at c0a6f19 (run release-1.2-a) failed the top's clock slew at TT | Port buffers at the top's pins in two port strips; path-free synthesis netlists; the clock roots' rule kept from M4 up | SIGNOFF PASS at the tile, SIGNOFF FAIL at the top on `clocks` (listed) | runs/release-1.2.rst |
+| 1.2 | not made: clean builds at c0a6f19 (run release-1.2-a), which failed the top's clock slew at TT, and at 9b907ec (run release-1.2-b), which failed only on the pending row of that slew, removed since | Port buffers at the top's pins in two port strips; path-free synthesis netlists; the clock roots' rule kept from M4 up; leaf clock buffers at their sinks | release-1.2-b: SIGNOFF PASS at the tile, SIGNOFF FAIL at the top on the stale pending row alone; every project check passing | runs/release-1.2.rst |
 
 ## Build and test
 
