@@ -682,6 +682,16 @@ router's count. A dash means the stage was not reached.
      - 0
      - 3,446 tile, 3,194 top (logic)
      - ``release-1.2.rst`` (tile PASS; top FAIL on the stale pending row of the clock slew alone, slew 31.9 ps; every project check passes, views within -0.8 to +1.9 ps tile and -2.6 to +2.9 ps top)
+   * - release-steps-trial
+     - both
+     - signoff --release and make handoff on release-1.2-b's build at ef27ec5, its figures recorded (uncommitted)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release-1.2.rst`` (SIGNOFF PASS at both levels with --release; HANDOFF PASS, 41 files; a trial, not the release)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and

@@ -149,6 +149,31 @@ A fresh clone at commit 9b907ec ran ``make signoff FLOW_THREADS=12 SIGNOFF_THREA
    * - ``make signoff``
      - exit status 2, from the top's sign-off run alone
 
+The release steps, tried on run release-1.2-b
+---------------------------------------------
+
+So that the release build meets no surprise in its last steps, they were tried on run
+release-1.2-b's build (run release-steps-trial), in a clone at commit ef27ec5 (the pending row
+removed) with ``build/`` linked to that build and the figures that the build's ``--record`` had
+written put into ``runs/signoff.csv``, uncommitted. These are trials, not the release, and
+``runs/signoff.csv`` keeps release 1.1's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/rcu_tile.toml --release -j 4``
+     - SIGNOFF PASS, 28 checks passed; mutants 29 of 30 and 20 of 20 in control
+   * - ``signoff run signoff/rcu_top.toml --release -j 4``
+     - SIGNOFF PASS, 30 checks passed; mutants 28 of 30 and 19 of 20 in control; every recorded
+       figure measured again within its tolerance
+   * - ``make handoff`` into a folder of its own
+     - HANDOFF PASS, 41 files. Against release 1.1's manifest, 15 tile files have the same SHA-256
+       (LEF, netlists, Liberty views, insertion files and SDC); the tile's GDS and SPEF differ, and
+       every file of the top is new.
+
 The clock slew
 ==============
 

@@ -31,7 +31,8 @@ TT, 63.0 ps against 60 ps at two leaves of a gated clock that stood far from the
 second (run release-1.2-b, commit 9b907ec) moves such leaves to their sinks and read 31.9 ps. Every
 check of the sign-off command and of the project passed there but one: `signoff/pending` still
 listed the fixed clock slew, and the sign-off command fails a pending row under which nothing
-fails. The row is removed since. The mutants that survive the benches are argued in
+fails. The row is removed since. On that build, `signoff run --release` passed at both levels and
+`make handoff` passed, as trials (run release-steps-trial). The mutants that survive the benches are argued in
 doc/design_review.rst (rows M1 to M4).
 
 What stays open, with its figure and cause in the records named:
