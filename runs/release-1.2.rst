@@ -20,8 +20,9 @@ run:
   fell to 31.9 ps, and every check of the sign-off command and of the project passed (below), but
   ``make signoff`` still exited non-zero: ``signoff/pending`` at that commit still listed the clock
   slew, and the sign-off command fails a pending row under which nothing fails. The row was removed
-  after the run. No flow input changed, but the release needs one clean build of the commit it
-  is made at, so a third build is still to run.
+  after the run, and one comment in ``flow/rcu_top/cts.tcl`` was reworded; no other flow input
+  changed. The release needs one clean build of the commit it is made at, so a third build is
+  still to run.
 
 What changed from 1.1
 =====================
@@ -316,8 +317,8 @@ Figures against 1.1
 ===================
 
 From the sign-off runs of release 1.1 and of runs release-1.2-a and release-1.2-b, and the flow's
-reports. Run release-1.2-b is not a release, but its layouts are those that release 1.2 is to be
-built from, since no flow input changed after it.
+reports. Run release-1.2-b is not a release. After it only a comment of the flow changed, so its
+layouts are what release 1.2's build should repeat.
 
 .. list-table::
    :header-rows: 1

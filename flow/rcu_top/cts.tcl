@@ -148,9 +148,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 
-# Each leaf buffer stands at the centre of its sinks. The builder sets a leaf at its branch point,
-# which on a small gated tree can lie far from the registers that the leaf drives, and the leaf's
-# wire then carries their whole spread.
+# A leaf buffer further than leaf_buffer_reach from the centre of its sinks' bounding box is moved
+# to that centre. The builder sets a leaf at its branch point, which on a small gated tree can lie
+# far from the registers that the leaf drives, and the leaf's wire then carries their whole spread.
+# The builder's dummy loads count as sinks and are not moved.
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
