@@ -25,7 +25,8 @@ west margins (doc/plan.rst, Floorplan), so that each port meets one cell next to
 nets across the north tile row lie inside the top. The top's timing views now meet the fixed
 bound of doc/plan.rst (Timing views) at every pin, corner and mode, as the tile's do. The synthesis
 netlists no longer carry the checkout path, the closing stage keeps the clock roots' non-default
-rule from M4 up, and the top's leaf clock buffers stand at their sinks. Two clean builds of
+rule from M4 up, and a leaf clock buffer of the top that stands far from its sinks is moved to
+their centre. Two clean builds of
 release 1.2 were run. The first (run release-1.2-a, commit c0a6f19) failed the top's clock slew at
 TT, 63.0 ps against 60 ps at two leaves of a gated clock that stood far from their registers. The
 second (run release-1.2-b, commit 9b907ec) moves such leaves to their sinks and read 31.9 ps. Every
@@ -94,7 +95,7 @@ empty build folder, then `signoff run --release` at both levels and `make handof
 |---|---|---|---|---|
 | 1.0 | 654ab7f (`--release` at d42e572) | Both levels signed off; views from `write_timing_model` | SIGNOFF PASS at both levels, every project check passing | runs/release-1.0.rst, runs/release-1.0-manifest.tsv |
 | 1.1 | 9a87709 (`--release` at 053614a) | Views written by `flow/view_liberty.tcl` and checked against flat timing at both levels; the top rebuilt on the tile's new views; the closing stage without the clock roots' non-default rule | SIGNOFF PASS at both levels, also with `--release`; every project check passing but the view check at the top's long input nets (listed in `signoff/pending`) | runs/release-1.1.rst, runs/release-1.1-manifest.tsv |
-| 1.2 | not made: clean builds at c0a6f19 (run release-1.2-a), which failed the top's clock slew at TT, and at 9b907ec (run release-1.2-b), which failed only on the pending row of that slew, removed since | Port buffers at the top's pins in two port strips; path-free synthesis netlists; the clock roots' rule kept from M4 up; leaf clock buffers at their sinks | release-1.2-b: SIGNOFF PASS at the tile, SIGNOFF FAIL at the top on the stale pending row alone; every project check passing | runs/release-1.2.rst |
+| 1.2 | not made: clean builds at c0a6f19 (run release-1.2-a), which failed the top's clock slew at TT, and at 9b907ec (run release-1.2-b), which failed only on the pending row of that slew, removed since | Port buffers at the top's pins in two port strips; path-free synthesis netlists; the clock roots' rule kept from M4 up; far leaf clock buffers moved to their sinks' centre | release-1.2-b: SIGNOFF PASS at the tile, SIGNOFF FAIL at the top on the stale pending row alone; every project check passing | runs/release-1.2.rst |
 
 ## Build and test
 
