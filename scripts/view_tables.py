@@ -60,13 +60,14 @@ def main():
         rows = list(reader)
     if not rows:
         raise SystemExit("view_tables: empty summary")
+    for number, row in enumerate(rows, start=2):
+        if row["level"] not in ("rcu_tile", "rcu_top") or row["corner"] not in CORNERS \
+                or row["check"] not in ("setup", "hold") or None in row.values():
+            raise SystemExit(f"view_tables: line {number} not understood: {row}")
     out = []
     for level in ("rcu_tile", "rcu_top"):
         groups, scenes = {}, {}
-        for number, row in enumerate(rows, start=2):
-            if row["level"] not in ("rcu_tile", "rcu_top") or row["corner"] not in CORNERS \
-                    or row["check"] not in ("setup", "hold") or None in row.values():
-                raise SystemExit(f"view_tables: line {number} not understood: {row}")
+        for row in rows:
             if row["level"] != level:
                 continue
             name = table_group(level, row["group"])

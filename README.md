@@ -83,7 +83,7 @@ runs/index.rst. The tile's figures equal release 1.0's.
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | release-1.1 (mutants) |
 | Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (24,903 placed); top 17,338 (24,218 placed) | release-1.1 (size) |
 | Power at TT, workload run | not specified | tile 3.85 mW; top 81.8 mW (SRAMs 39.9, tiles 30.8) | release-1.1 (power) |
-| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.9 to +1.9 ps; top -16.5 to +13.9 ps, 466 pin checks outside (listed); with the port strips (not a release) tile -0.8 to +1.9 ps, top -2.6 to +2.9 ps, none outside | view-vs-flat-c; release-1.2-b |
+| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.9 to +1.9 ps; top -16.5 to +13.9 ps, 466 pin checks outside (listed); with the port strips (not a release) tile -0.8 to +1.9 ps, top -2.6 to +2.9 ps, none outside | view-vs-flat-c (commit 9a87709); release-1.2-b (commit 9b907ec) |
 
 ## Releases
 
