@@ -17,16 +17,16 @@ rcu_tile,wire_length_um,129088
 rcu_top,bench_hold_response_cycles,1
 rcu_top,bench_mismatch_latency_max,10
 rcu_top,bench_products_per_term_cycle,32
-rcu_top,cell_area_um2,3240.65
+rcu_top,cell_area_um2,3193.73
 rcu_top,core_area_um2,77935.9
 rcu_top,die_area_um2,78545.4
 rcu_top,excepted_endpoints,408
 rcu_top,exceptions,11
-rcu_top,hold_slack_ns,0.006404
+rcu_top,hold_slack_ns,0.005754
 rcu_top,max_delays_ns,14.943
 rcu_top,period_ns,0.943
-rcu_top,power_mw,81.7886
-rcu_top,setup_slack_ns,0.013404
+rcu_top,power_mw,81.8655
+rcu_top,setup_slack_ns,0.007221
 rcu_top,synth_cells,18690
 rcu_top,timed_endpoints,17052
-rcu_top,wire_length_um,357241
+rcu_top,wire_length_um,361518
