@@ -97,7 +97,7 @@ a short net, and an output is driven by one buffer beside it.
      - \-
      - asynchronous
 
-The pin capacitances of the top's views as built (SS view, run release-1.2-b) are below, as
+The pin capacitances of the top's views as built (SS view, run release-1.2) are below, as
 ``scripts/pin_capacitance.py`` reads them from the view. Every output is driven by its own buffer
 (``BUFx4``) beside the pin.
 
@@ -201,14 +201,14 @@ Figures that rest on the abstract SRAM model are estimates.
 Power and IR drop
 =================
 
-At TT, on the testbench's sustained workload at full rate, the block takes 81.8 mW (runs
-top-signoff-3 and tile-signoff-3). The eight SRAMs take 39.9 mW, each at its Liberty's 2.98 mW plus
-the specification's 2 mW, the eight tiles 30.8 mW (3.85 mW each, from the tile's own run) and the
-top's logic and clock 11.1 mW. The figure leaves out glitch power, since the activity comes from a
-run without cell delays, and the SRAM part rests on the abstract model. Static IR drop from the bumps is 0.213% on VDD and 0.198% on
-VSS inside a tile against its 0.3% share, and 1.466% and 1.614% at the top against 2.7%. Added per
-rail, the worst tile point and the worst top point give 1.679% and 1.812% against the 3% budget
-(``scripts/ir_sum.py``).
+At TT, on the testbench's sustained workload at full rate, the block takes 81.9 mW (run
+release-1.2, the sign-off command's power check at both levels). The eight SRAMs take 39.9 mW, each
+at its Liberty's 2.98 mW plus the specification's 2 mW, the eight tiles 30.8 mW (3.85 mW each, from
+the tile's own run) and the top's logic and clock 11.2 mW. The figure leaves out glitch power,
+since the activity comes from a run without cell delays, and the SRAM part rests on the abstract
+model. Static IR drop from the bumps is 0.213% on VDD and 0.198% on VSS inside a tile against its
+0.3% share, and 1.363% and 1.528% at the top against 2.7%. Added per rail, the worst tile point
+and the worst top point give 1.576% and 1.725% against the 3% budget (``scripts/ir_sum.py``).
 
 Hand-off views
 ==============
@@ -296,7 +296,7 @@ less slack through the view than flat, and at most 3 ps more, on every setup and
   their views.
 * Reconvergence credit is off in both sessions, as it is when the views are written.
 
-The figures below come from the view check of run release-1.2-b (runs/release-1.2.rst), on its
+The figures below come from the view check of run release-1.2 (runs/release-1.2.rst), on its
 layouts and the sign-off command's SPEF. A difference is view minus flat, so a positive one is optimistic. The first table of a level gives, for each group of
 pins, the lowest and the highest difference at the group's worst pin over the six corners and
 modes, and the number of pin checks outside the bound in all of them. The second gives the same by
@@ -308,7 +308,12 @@ at 466 pin checks of the top's tap, result and scan inputs, whose nets then ran 
 the pin (hold up to 13.9 ps optimistic). With the buffers at the pins every check is inside: the
 tile within -0.8 and +1.9 ps, the top within -2.6 and +2.9 ps. The top's closest check to the
 bound is the hold of ``scan_out`` at SS in shift mode, 2.9 ps optimistic against 3 ps; run
-release-1.2-a read +2.55 ps there (tile -0.8 to +1.5 ps, top -2.4 to +2.6 ps).
+release-1.2-a read +2.55 ps there (tile -0.8 to +1.5 ps, top -2.4 to +2.6 ps). The worst pin,
+``scan_out[40]``, is chain 4 of ``u_tile6``, and the top's view of it is written on the tile's
+view, so the two views' errors add up: at SS the tile's view of ``u_tile6/scan_out[4]`` is
+1.05 ps optimistic against flat timing of the same path, and the top's own part is 1.85 ps (at TT
+0.82 and 1.65 ps, at FF 0.55 and 1.24 ps), as read from the check's tables. Where the top's part
+comes from was not traced.
 
 ``rcu_tile`` (eight copies, 1,672 pins):
 

@@ -692,8 +692,18 @@ router's count. A dash means the stage was not reached.
      - \-
      - \-
      - ``release-1.2.rst`` (SIGNOFF PASS at both levels with --release; HANDOFF PASS, 41 files; a trial, not the release)
+   * - release-1.2
+     - both
+     - make signoff from a fresh clone at 43087d5, sign-off --release at d2de41f
+     - +7.7 tile, +7.2 top
+     - 0
+     - +7.3 tile, +5.8 top
+     - 0
+     - 0
+     - 3,446 tile, 3,194 top (logic)
+     - ``release-1.2.rst`` (PASS at both levels and with --release; every own check passing, views within -0.8 to +1.9 ps tile and -2.6 to +2.9 ps top; layouts equal to release-1.2-b's by MD5)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and
-``rcu_top_routed.png`` the routed top of run release-1.2-b, ``rcu_top_port_strips.png`` its northwest corner, both from the flow's
-image step, scaled down.
+``rcu_top_routed.png`` the routed top of release 1.2 (run release-1.2), ``rcu_top_port_strips.png``
+its northwest corner, both from the flow's image step, scaled down.

@@ -9,8 +9,15 @@ so the top's views missed the bound of doc/plan.rst (Timing views) at 466 pin ch
 now stand in two strips of rows inside the top's margins, at their pins, and the long nets lie
 behind them inside the top. The RTL is release 1.1's.
 
-The release is not made yet. Two clean builds, each one ``make signoff`` from a fresh clone, were
-run:
+Release 1.2 was made from commit 43087d5: one ``make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12``
+from a fresh clone with ``build/`` a link to an empty folder (run release-1.2) exited 0, with SIGNOFF
+PASS at both levels and every project check passing, the view check at every pin of both levels
+included. Commit d2de41f adds the figures that ``--record`` wrote; at that commit ``signoff run
+--release`` passed at both levels and ``make handoff`` wrote the hand-off views
+(``release-1.2-manifest.tsv``).
+
+Two clean builds before it, each one ``make signoff`` from a fresh clone, did not make the
+release:
 
 * Run release-1.2-a (commit c0a6f19) signed off the tile and failed the top on one check, clock
   slew at TT, at two leaf buffers of a gated clock that stood 33 and 59 um from their registers.
@@ -20,9 +27,9 @@ run:
   fell to 31.9 ps, and every check of the sign-off command and of the project passed (below), but
   ``make signoff`` still exited non-zero: ``signoff/pending`` at that commit still listed the clock
   slew, and the sign-off command fails a pending row under which nothing fails. The row was removed
-  after the run, and one comment in ``flow/rcu_top/cts.tcl`` was reworded; no other flow input
-  changed. The release needs one clean build of the commit it is made at, so a third build is
-  still to run.
+  after the run, one comment in ``flow/rcu_top/cts.tcl`` was reworded, and the project's
+  floorplan check and two record generators were changed (below); no other flow input changed,
+  and the release build repeated this run's layouts by MD5.
 
 What changed from 1.1
 =====================
@@ -59,7 +66,8 @@ What changed from 1.1
      - The floorplan check judges the strips: no cell there but port buffers, taps and fill, and
        each buffer within 5 um of its pin in its own strip. Continuous integration runs it on the
        placed top with a self-test on a bad input, and ``make signoff`` on the final top too. It
-       traces scan chains through up to 32 buffers (the final top has a chain head behind eight).
+       traces scan chains through buffers and inverters until none is left, visiting each net
+       once (the final top has a chain head behind eight).
        The view check's chip context counts the APB port, ``irq`` and chain 53 from the mean
        ``apb_pclk`` arrival at the top's APB registers instead of the ideal edge.
    * - Clock tree
@@ -74,6 +82,80 @@ What changed from 1.1
 
 How it was built
 ================
+
+The release build (run release-1.2)
+-----------------------------------
+
+A fresh clone at commit 43087d5 ran ``make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12`` with
+``build/`` a link to an empty folder, on 15 cores, from 03:55 to 07:37 (run release-1.2); the
+sign-off runs ended at 07:00 and the project checks at 07:37.
+
+* Every database of both levels, from the floorplan to ``final.odb``, is equal by MD5 to run
+  release-1.2-b's, and so are the Liberty views of both levels and the view check's summary. The
+  tile's final netlist, LEF and Liberty views are equal byte for byte to release 1.1's.
+  The stage figures are therefore those given for release-1.2-b below and under The clock slew:
+  at the top 1,318 hold buffers after the tree, 699 and 100 at global route, detailed route
+  markers 6,117 to 0, and a closing stage of 7 swaps and 12 delay cells with 22, 2, 2 and 0
+  markers.
+* The floorplan check passed on the placed and on the final top: 753 port buffers, the farthest
+  1.31 um from its pin, no other cell in the strips, 6 chains of the top and 48 tile chains
+  through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/rcu_tile.toml --record``
+     - SIGNOFF PASS, 27 checks passed; figures equal to release 1.1's
+   * - ``signoff run signoff/rcu_top.toml --record``
+     - SIGNOFF PASS, 29 checks passed: setup +7.2 ps at SS, hold +5.8 ps at FF, clock slew at TT
+       31.9 ps (limit 60), port skew 22.5 ps at SS (limit 47.2), DRC 0, LVS and equivalence pass
+   * - flat timing
+     - FLAT TIMING PASS: setup +6.7 ps at SS, hold +6.5 ps at FF, in both modes; 483.1 ps insertion
+       and 61.8 ps skew at SS; 619 engine port registers within 50 ps of their target at each
+       corner (421.4 to 461.0 ps at SS)
+   * - IR sum, SLVT share, scan shift
+     - PASS: VDD 1.576% and VSS 1.725% summed over both levels; SLVT 1.53% (tile) and 0.00% (top);
+       54 chains shift through the routed netlists
+   * - testbench on the routed netlists, four-state
+     - PASS: holds, results and workload (hold response 1 cycle, worst mismatch latency 10 cycles,
+       32.000 products per term per cycle); four-state, 196 cycles with no unknown control output
+   * - self-tests
+     - PASS: scan shift, the netlist bench and flat timing each fail on their broken copies
+   * - view against flat
+     - VIEW VS FLAT PASS: every pin check of both levels inside the bound at SS, TT and FF in both
+       modes, the tile within -0.8 and +1.9 ps and the top within -2.6 and +2.9 ps; its self-test,
+       views shifted by 20 ps, fails at both levels as it must
+   * - ``make signoff``
+     - exit status 0
+
+The release runs
+----------------
+
+Commit d2de41f adds the figures that ``--record`` wrote to ``runs/signoff.csv`` and changes no input
+of a flow stage. On the same build, at that commit, the sign-off command ran once more at each level
+with ``--release``, side by side at ``-j 7`` each and each into a folder of its own (07:37 to 08:15),
+which judges the bench, coverage and mutants again and compares the figures with
+``runs/signoff.csv``, and ``make handoff`` wrote the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/rcu_tile.toml --release``
+     - SIGNOFF PASS, 28 checks passed; mutants 29 of 30 and 20 of 20 in control; every recorded
+       figure measured again within its tolerance
+   * - ``signoff run signoff/rcu_top.toml --release``
+     - SIGNOFF PASS, 30 checks passed; mutants 28 of 30 and 19 of 20 in control; every recorded
+       figure measured again within its tolerance
+   * - ``make handoff``
+     - HANDOFF PASS, 41 files from a clean tree at d2de41f (``release-1.2-manifest.tsv``). Against
+       release 1.1's manifest, 15 tile files have the same SHA-256 (LEF, netlists, Liberty views,
+       insertion files and SDC); the tile's GDS and SPEF differ, and every file of the top is new.
 
 The first clean build (run release-1.2-a)
 -----------------------------------------
@@ -171,7 +253,9 @@ written put into ``runs/signoff.csv``, uncommitted. These are trials, not the re
      - SIGNOFF PASS, 30 checks passed; mutants 28 of 30 and 19 of 20 in control; every recorded
        figure measured again within its tolerance
    * - ``make handoff`` into a folder of its own
-     - HANDOFF PASS, 41 files. Against release 1.1's manifest, 15 tile files have the same SHA-256
+     - HANDOFF PASS, 41 files from a clean tree at d2de41f (``release-1.2-manifest.tsv``). Against
+       release 1.1's manifest, 15 tile files have the same SHA-256 (LEF, netlists, Liberty views,
+       insertion files and SDC); the tile's GDS and SPEF differ, and every file of the top is new. PASS, 41 files. Against release 1.1's manifest, 15 tile files have the same SHA-256
        (LEF, netlists, Liberty views, insertion files and SDC); the tile's GDS and SPEF differ, and
        every file of the top is new.
 
@@ -308,7 +392,8 @@ cause:
        legalizer directly.
    * - Floorplan check on the final top: chain 48 open
      - The chain's first flop sits behind its port buffer and seven hold buffers, beyond the check's
-       limit of eight. The limit is 32.
+       limit of eight. The limit was raised to 32, and commit 217b9e7 replaced it with a walk
+       that follows buffers and inverters until none is left.
 
 Clean builds started at 9ad44cc, acc7927, 220d476 and 9d135cf were stopped by hand when one of
 these was found in the development build, before their top was built; none is a release run.
@@ -316,9 +401,9 @@ these was found in the development build, before their top was built; none is a 
 Figures against 1.1
 ===================
 
-From the sign-off runs of release 1.1 and of runs release-1.2-a and release-1.2-b, and the flow's
-reports. Run release-1.2-b is not a release. After it only a comment of the flow changed, so its
-layouts are what release 1.2's build should repeat.
+From the sign-off runs of release 1.1, of run release-1.2-a and of release 1.2 (run release-1.2),
+and the flow's reports. Run release-1.2-b built the same layouts as release 1.2, equal by MD5, and
+its figures are the same.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +412,7 @@ layouts are what release 1.2's build should repeat.
    * - Figure
      - Release 1.1
      - Run release-1.2-a
-     - Run release-1.2-b
+     - Release 1.2
    * - top setup slack, SS
      - +13.4 ps
      - +9.6 ps
@@ -373,7 +458,7 @@ layouts are what release 1.2's build should repeat.
      - 0.59 to 0.65 fF (``res_valid`` 2.35)
      - 0.59 to 0.66 fF (``res_valid`` 2.32)
 
-Against 1.1, the top of run release-1.2-b had 192 fewer hold buffers after the tree and 64 fewer
+Against 1.1, the top of release 1.2 has 192 fewer hold buffers after the tree and 64 fewer
 at global route. Hold repair no longer puts cells between a pin and its port buffer, because the
 net there is held, so the 362 hold buffers that stood first at 1.1's ports are gone and their delay
 lies behind the buffers. The cell area is 47 um\ :sup:`2` smaller and the power 0.1 mW higher.
@@ -384,19 +469,42 @@ version of this record gave 0.67 fF as the top of release-1.2-a's range, where t
 Views
 =====
 
-The view check of run release-1.2-b, on its layouts and the sign-off command's SPEF, passed: every
+The view check of release 1.2 (run release-1.2), on its layouts and the sign-off command's SPEF,
+passed, as that of run release-1.2-b had on the same layouts: every
 pin check of both levels lies inside the bound at SS, TT and FF in both modes, the tile within
 -0.8 and +1.9 ps and the top within -2.6 and +2.9 ps. The top's tap, result, step and scan inputs,
 466 checks outside the bound in 1.1, are within -2.3 and +2.5 ps. The closest check to the bound
 is the hold of ``scan_out`` at SS in shift mode, 2.9 ps optimistic against 3 ps (+2.55 ps in run
-release-1.2-a, whose view check gave the tile -0.8 to +1.5 ps and the top -2.4 to +2.6 ps). The
+release-1.2-a, whose view check gave the tile -0.8 to +1.5 ps and the top -2.4 to +2.6 ps). That
+pin, ``scan_out[40]``, is chain 4 of ``u_tile6``, and the top's view is written on the tile's views,
+so their errors add up: read from the check's tables, the tile's view of ``u_tile6/scan_out[4]`` is
+1.05 ps optimistic at SS against flat timing of the same path (the check's hold figure for the pin is
+313.09 ps with the top's view, 311.24 with the tile's and 310.19 flat), and the top's own part is 1.85 ps; at TT the parts are 0.82 and
+1.65 ps, at FF 0.55 and 1.24 ps. Where the top's part arises was not traced. The
 tables are in doc/integration.rst (How the views were checked), printed by
 ``scripts/view_tables.py`` from the check's summary. The APB context counts from the mean
 ``apb_pclk`` arrival, which the check measured at 68.0, 51.7 and 42.4 ps at SS, TT and FF.
 
 .. image:: rcu_top_port_strips.png
 
-The northwest corner of the routed top of run release-1.2-b (the image step's ``port_strips.png``, scaled down, fill
+The northwest corner of the routed top of release 1.2 (the image step's ``port_strips.png``, scaled down, fill
 cells hidden): the west strip runs up the left edge and the north strip along the top, with the
 port buffers among the fill, the north tile ``u_tile0`` below and right, and the power straps
 over all.
+
+Contents
+========
+
+``make handoff`` writes the hand-off views into ``build/handoff/`` (doc/integration.rst, Hand-off
+views). They are not committed. ``release-1.2-manifest.tsv`` beside this record is the manifest
+that the release build gave, generated by ``scripts/handoff.sh``, with the SHA-256 of every file.
+Its commit column names the checkout that wrote the views, since the build results carry no commit
+of their own.
+
+What the release does not contain
+=================================
+
+The SRAMs are the kit's abstract ``fakeram_256x64``, so the top's GDS holds them as empty cells and
+their power and IR figures are estimates. The closing stage relaxes the clock roots' rule to the
+kit's spacing on M1 to M3 (above). The top's view of ``scan_out`` holds within 0.1 ps of the
+bound at SS in shift mode (above). doc/integration.rst names what was not checked.

@@ -17,34 +17,32 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Run re
 
 ## Status
 
-Release 1.1 is the signed-off release (runs/release-1.1.rst); release 1.0 stays as it was released
-(runs/release-1.0.rst). Release 1.2 is not made yet (runs/release-1.2.rst).
+Release 1.2 is the signed-off release (runs/release-1.2.rst); releases 1.0 and 1.1 stay as they
+were released (runs/release-1.0.rst, runs/release-1.1.rst).
 
-Main puts a buffer at every signal pin of the top, in two strips of rows inside its north and
-west margins (doc/plan.rst, Floorplan), so that each port meets one cell next to it and the long
-nets across the north tile row lie inside the top. The top's timing views now meet the fixed
+Release 1.2 puts a buffer at every signal pin of the top, in two strips of rows inside its north
+and west margins (doc/plan.rst, Floorplan), so that each port meets one cell next to it and the
+long nets across the north tile row lie inside the top. The top's timing views meet the fixed
 bound of doc/plan.rst (Timing views) at every pin, corner and mode, as the tile's do. The synthesis
 netlists no longer carry the checkout path, the closing stage keeps the clock roots' non-default
 rule from M4 up, and a leaf clock buffer of the top that stands far from its sinks is moved to
-their centre. Two clean builds of
-release 1.2 were run. The first (run release-1.2-a, commit c0a6f19) failed the top's clock slew at
-TT, 63.0 ps against 60 ps at two leaves of a gated clock that stood far from their registers. The
-second (run release-1.2-b, commit 9b907ec) moves such leaves to their sinks and read 31.9 ps. Every
-check of the sign-off command and of the project passed there but one: `signoff/pending` still
-listed the fixed clock slew, and the sign-off command fails a pending row under which nothing
-fails. The row is removed since. On that build, `signoff run --release` passed at both levels and
-`make handoff` passed, as trials (run release-steps-trial). The mutants that survive the benches are argued in
-doc/design_review.rst (rows M1 to M4).
+their centre. Its build (run release-1.2, commit 43087d5) passed the sign-off command at both
+levels, also with `--release`, and every project check, so `make signoff` exited 0. Two clean
+builds before it did not make the release: run release-1.2-a failed the top's clock slew at TT at
+two leaves of a gated clock that stood far from their registers, and run release-1.2-b, whose
+layouts the release build repeats by MD5, failed only on the pending row of that slew, which its
+commit still held. The mutants that survive the benches are argued in doc/design_review.rst
+(rows M1 to M4).
 
 What stays open, with its figure and cause in the records named:
 
-- Release 1.2 itself: one clean `make signoff` at the commit that it is made at, then
-  `signoff run --release` at both levels and `make handoff` (runs/release-1.2.rst).
 - The clock roots' rule is relaxed to the kit's spacing on M1 to M3 in the closing stage, because
   the router reads back its own tapered pin access without the taper. That cause was read in the
   router's source and not reproduced by itself (runs/release-1.2.rst).
 - The top's view of `scan_out` holds 2.9 ps optimistic at SS in shift mode, against the bound of
-  3 ps, in run release-1.2-b (doc/integration.rst, How the views were checked).
+  3 ps, in run release-1.2. Of that, 1.05 ps is the tile's own view of the chain's output, which
+  the top's view is written on, and 1.85 ps the top's; the top's part was not traced (doc/integration.rst,
+  How the views were checked).
 - The leaf clock buffer move counts the tree builder's dummy loads among a leaf's sinks, so one
   moved leaf stands half way between its registers and its dummy load (runs/release-1.2.rst).
 - `crossings` lists the paths from `scan_in` to the tiles' chain heads in functional mode as
@@ -57,33 +55,36 @@ its reason from the flat timing report: one hold register per tile (commit 3e155
 
 ## Targets and measured results
 
-The figures are those of release 1.1, the last signed-off release: the `make signoff` run at
-commit 9a87709 with `FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder in a fresh clone (run
-release-1.1, runs/release-1.1.rst), and the `--release` runs on that build. Run names are rows of
-runs/index.rst. The tile's figures equal release 1.0's.
+The figures are those of release 1.2, the last signed-off release: the `make signoff` run at
+commit 43087d5 with `FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder in a fresh
+clone (run release-1.2, runs/release-1.2.rst), and the `--release` runs on that build at commit
+d2de41f. Run names are rows of runs/index.rst. The tile's figures equal those of releases 1.0 and
+1.1.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 32 products per term per cycle | 32.0 | release-1.1 (bench on RTL), scripts/netlist_bench.sh on the routed netlists |
-| Mismatch latency, no contention | at most 16 cycles | 10, with and without holds | release-1.1 (bench), scripts/netlist_bench.sh on the routed netlists |
-| Hold response | 1 cycle | 1 | release-1.1 (bench), scripts/netlist_bench.sh on the routed netlists |
-| Setup at SS, 943 ps, OCV 5%, 28 ps | slack >= 0 | tile +7.7 ps; top +13.4 ps; flat +7.7 ps | release-1.1 (sign-off, flat timing) |
-| Hold at SS, TT and FF | slack >= 0 | tile +7.3 ps; top +6.4 ps; flat +6.4 ps (func and shift, FF) | release-1.1 (sign-off, flat timing) |
-| Insertion from the corner pin | at most 600 ps | 477.6 ps at SS, 363.3 ps at TT, 303.0 ps at FF | release-1.1 (flat timing) |
-| Skew, flat | at most 100 ps | 73.7 ps at SS, 57.7 ps at TT, 53.3 ps at FF | release-1.1 (flat timing) |
-| Engine port registers | target 444/342/284 ps +- 50 ps | 405.8 to 456.7 ps at SS, 307.2 to 353.0 ps at TT, 251.2 to 294.7 ps at FF | release-1.1 (flat timing), target in doc/integration.rst |
-| SLVT share | at most 35% | tile 1.53%, top 0.26% | release-1.1 (make slvt-final) |
-| Tile utilization | 58% | 58% at the floorplan, 65.4% placed with the tree and repair | floorplan check, release-1.1 (sign-off) |
-| Die area (outline goals) | tile 5,690 um2, top 79,300 um2 | tile 5,626.7 um2; top 78,545 um2 | release-1.1 (goals) |
-| Channels between tiles | at most 12 um | 6.46 and 6.50 um | release-1.1 (make rcu_top-check) |
-| Outline aspect | about 1.3 | 319.68 x 245.70 um, 1.301 | release-1.1 (make rcu_top-check) |
-| Scan chains | at most 700 flops | tile 6 x 508/509; top 5 x 629/630 (clk) and 1 x 85 (apb_pclk); all 54 shift through the routed netlists | release-1.1 (scan), scripts/scan_shift.sh |
-| Static IR drop | 3% per rail (0.3% tile, 2.7% top) | tile 0.213% / 0.198%; top 1.419% / 1.556%; sum 1.632% / 1.753% | release-1.1 (ir), scripts/ir_sum.py |
-| Coverage | 90% lines and branches | top 99.6% of lines, 99.3% of branches; tile 100% and 100% | release-1.1 (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | release-1.1 (mutants) |
-| Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (24,903 placed); top 17,338 (24,218 placed) | release-1.1 (size) |
-| Power at TT, workload run | not specified | tile 3.85 mW; top 81.8 mW (SRAMs 39.9, tiles 30.8) | release-1.1 (power) |
-| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.9 to +1.9 ps; top -16.5 to +13.9 ps, 466 pin checks outside (listed); with the port strips (not a release) tile -0.8 to +1.9 ps, top -2.6 to +2.9 ps, none outside | view-vs-flat-c (commit 9a87709); release-1.2-b (commit 9b907ec) |
+| Throughput | 32 products per term per cycle | 32.0 | release-1.2 (bench on RTL), scripts/netlist_bench.sh on the routed netlists |
+| Mismatch latency, no contention | at most 16 cycles | 10, with and without holds | release-1.2 (bench), scripts/netlist_bench.sh on the routed netlists |
+| Hold response | 1 cycle | 1 | release-1.2 (bench), scripts/netlist_bench.sh on the routed netlists |
+| Setup at SS, 943 ps, OCV 5%, 28 ps | slack >= 0 | tile +7.7 ps; top +7.2 ps; flat +6.7 ps | release-1.2 (sign-off, flat timing) |
+| Hold at SS, TT and FF | slack >= 0 | tile +7.3 ps; top +5.8 ps; flat +6.5 ps (func and shift, FF) | release-1.2 (sign-off, flat timing) |
+| Insertion from the corner pin | at most 600 ps | 483.1 ps at SS, 371.4 ps at TT, 308.5 ps at FF | release-1.2 (flat timing) |
+| Skew, flat | at most 100 ps | 61.8 ps at SS, 51.1 ps at TT, 46.7 ps at FF | release-1.2 (flat timing) |
+| Engine port registers | target 444/342/284 ps +- 50 ps | 421.4 to 461.0 ps at SS, 320.5 to 357.3 ps at TT, 262.2 to 299.6 ps at FF | release-1.2 (flat timing), target in doc/integration.rst |
+| Clock slew at TT | at most 60 ps | tile 27.9 ps; top 31.9 ps | release-1.2 (sign-off) |
+| SLVT share | at most 35% | tile 1.53%, top 0.00% | release-1.2 (make slvt-final) |
+| Tile utilization | 58% | 58% at the floorplan, 65.4% placed with the tree and repair | floorplan check, release-1.2 (sign-off) |
+| Die area (outline goals) | tile 5,690 um2, top 79,300 um2 | tile 5,626.7 um2; top 78,545 um2 | release-1.2 (goals) |
+| Channels between tiles | at most 12 um | 6.46 and 6.50 um | release-1.2 (make rcu_top-check) |
+| Outline aspect | about 1.3 | 319.68 x 245.70 um, 1.301 | release-1.2 (make rcu_top-check) |
+| Port buffers | one at each signal pin of the top, within 5 um | 753, the farthest 1.31 um from its pin; no other cell in the strips | release-1.2 (make rcu_top-check and rcu_top-final-check) |
+| Scan chains | at most 700 flops | tile 6 x 508/509; top 5 x 629/630 (clk) and 1 x 85 (apb_pclk); all 54 shift through the routed netlists | release-1.2 (scan), scripts/scan_shift.sh |
+| Static IR drop | 3% per rail (0.3% tile, 2.7% top) | tile 0.213% / 0.198%; top 1.363% / 1.528%; sum 1.576% / 1.725% | release-1.2 (ir), scripts/ir_sum.py |
+| Coverage | 90% lines and branches | top 99.6% of lines, 99.3% of branches; tile 100% and 100% | release-1.2 (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | release-1.2 (mutants, `--release`) |
+| Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (24,903 placed); top 17,338 (24,306 placed) | release-1.2 (size) |
+| Power at TT, workload run | not specified | tile 3.85 mW; top 81.9 mW (SRAMs 39.9, tiles 30.8) | release-1.2 (power) |
+| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.8 to +1.9 ps; top -2.6 to +2.9 ps; no pin check outside | release-1.2 (make view-vs-flat) |
 
 ## Releases
 
@@ -95,7 +96,7 @@ empty build folder, then `signoff run --release` at both levels and `make handof
 |---|---|---|---|---|
 | 1.0 | 654ab7f (`--release` at d42e572) | Both levels signed off; views from `write_timing_model` | SIGNOFF PASS at both levels, every project check passing | runs/release-1.0.rst, runs/release-1.0-manifest.tsv |
 | 1.1 | 9a87709 (`--release` at 053614a) | Views written by `flow/view_liberty.tcl` and checked against flat timing at both levels; the top rebuilt on the tile's new views; the closing stage without the clock roots' non-default rule | SIGNOFF PASS at both levels, also with `--release`; every project check passing but the view check at the top's long input nets (listed in `signoff/pending`) | runs/release-1.1.rst, runs/release-1.1-manifest.tsv |
-| 1.2 | not made: clean builds at c0a6f19 (run release-1.2-a), which failed the top's clock slew at TT, and at 9b907ec (run release-1.2-b), which failed only on the pending row of that slew, removed since | Port buffers at the top's pins in two port strips; path-free synthesis netlists; the clock roots' rule kept from M4 up; far leaf clock buffers moved to their sinks' centre | release-1.2-b: SIGNOFF PASS at the tile, SIGNOFF FAIL at the top on the stale pending row alone; every project check passing | runs/release-1.2.rst |
+| 1.2 | 43087d5 (`--release` at d2de41f) | Port buffers at the top's pins in two port strips; path-free synthesis netlists; the clock roots' rule kept from M4 up; far leaf clock buffers moved to their sinks' centre | SIGNOFF PASS at both levels, also with `--release`; every project check passing, the view check at every pin included | runs/release-1.2.rst, runs/release-1.2-manifest.tsv |
 
 ## Build and test
 
