@@ -92,7 +92,11 @@ sign-off runs ended at 07:00 and the project checks at 07:37.
 
 * Every database of both levels, from the floorplan to ``final.odb``, is equal by MD5 to run
   release-1.2-b's, and so are the Liberty views of both levels and the view check's summary. The
-  tile's final netlist, LEF and Liberty views are equal byte for byte to release 1.1's.
+  tile's final netlist, LEF and Liberty views are equal byte for byte to release 1.1's. The
+  image step's ``routed.png`` and ``port_strips.png`` of the top are equal byte for byte to
+  release-1.2-b's, from which ``rcu_top_routed.png`` and ``rcu_top_port_strips.png`` were scaled;
+  scaled again from the release build, the routed picture differs from the committed one only
+  in the PNG file's metadata (0 pixels differ), so the committed pictures were kept.
   The stage figures are therefore those given for release-1.2-b below and under The clock slew:
   at the top 1,318 hold buffers after the tree, 699 and 100 at global route, detailed route
   markers 6,117 to 0, and a closing stage of 7 swaps and 12 delay cells with 22, 2, 2 and 0
