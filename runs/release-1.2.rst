@@ -10,10 +10,10 @@ now stand in two strips of rows inside the top's margins, at their pins, and the
 behind them inside the top. The RTL is release 1.1's.
 
 Release 1.2 was made from commit 43087d5: one ``make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12``
-from a fresh clone with ``build/`` a link to an empty folder (run release-1.2) exited 0, with SIGNOFF
-PASS at both levels and every project check passing, the view check at every pin of both levels
-included. Commit d2de41f adds the figures that ``--record`` wrote; at that commit ``signoff run
---release`` passed at both levels and ``make handoff`` wrote the hand-off views
+from a fresh clone with ``build/`` a link to an empty folder (run release-1.2) exited 0, with
+SIGNOFF PASS at both levels and every project check passing, the view check at every pin of both
+levels included. Commit d2de41f adds the figures that ``--record`` wrote; at that commit
+``signoff run --release`` passed at both levels and ``make handoff`` wrote the hand-off views
 (``release-1.2-manifest.tsv``).
 
 Two clean builds before it, each one ``make signoff`` from a fresh clone, did not make the
@@ -92,15 +92,15 @@ sign-off runs ended at 07:00 and the project checks at 07:37.
 
 * Every database of both levels, from the floorplan to ``final.odb``, is equal by MD5 to run
   release-1.2-b's, and so are the Liberty views of both levels and the view check's summary. The
-  tile's final netlist, LEF and Liberty views are equal byte for byte to release 1.1's. The
-  image step's ``routed.png`` and ``port_strips.png`` of the top are equal byte for byte to
-  release-1.2-b's, from which ``rcu_top_routed.png`` and ``rcu_top_port_strips.png`` were scaled;
-  scaled again from the release build, the routed picture differs from the committed one only
-  in the PNG file's metadata (0 pixels differ), so the committed pictures were kept.
-  The stage figures are therefore those given for release-1.2-b below and under The clock slew:
+  tile's final netlist, LEF and Liberty views are equal byte for byte to release 1.1's.
+* The stage figures are therefore those given for release-1.2-b below and under The clock slew:
   at the top 1,318 hold buffers after the tree, 699 and 100 at global route, detailed route
   markers 6,117 to 0, and a closing stage of 7 swaps and 12 delay cells with 22, 2, 2 and 0
   markers.
+* The image step's ``routed.png`` and ``port_strips.png`` of the top are equal byte for byte to
+  release-1.2-b's, from which ``rcu_top_routed.png`` and ``rcu_top_port_strips.png`` were scaled.
+  Scaled again from the release build, the routed picture differs from the committed one only in
+  the PNG file's metadata (0 pixels differ), so the committed pictures were kept.
 * The floorplan check passed on the placed and on the final top: 753 port buffers, the farthest
   1.31 um from its pin, no other cell in the strips, 6 chains of the top and 48 tile chains
   through.
@@ -139,9 +139,9 @@ The release runs
 ----------------
 
 Commit d2de41f adds the figures that ``--record`` wrote to ``runs/signoff.csv`` and changes no input
-of a flow stage. On the same build, at that commit, the sign-off command ran once more at each level
-with ``--release``, side by side at ``-j 7`` each and each into a folder of its own (07:37 to 08:15),
-which judges the bench, coverage and mutants again and compares the figures with
+of a flow stage. On the same build, at that commit, the sign-off command ran once more at each
+level with ``--release``, side by side at ``-j 7`` each and each into a folder of its own (07:37 to
+08:15), which judges the bench, coverage and mutants again and compares the figures with
 ``runs/signoff.csv``, and ``make handoff`` wrote the hand-off views.
 
 .. list-table::
@@ -257,9 +257,7 @@ written put into ``runs/signoff.csv``, uncommitted. These are trials, not the re
      - SIGNOFF PASS, 30 checks passed; mutants 28 of 30 and 19 of 20 in control; every recorded
        figure measured again within its tolerance
    * - ``make handoff`` into a folder of its own
-     - HANDOFF PASS, 41 files from a clean tree at d2de41f (``release-1.2-manifest.tsv``). Against
-       release 1.1's manifest, 15 tile files have the same SHA-256 (LEF, netlists, Liberty views,
-       insertion files and SDC); the tile's GDS and SPEF differ, and every file of the top is new. PASS, 41 files. Against release 1.1's manifest, 15 tile files have the same SHA-256
+     - HANDOFF PASS, 41 files. Against release 1.1's manifest, 15 tile files have the same SHA-256
        (LEF, netlists, Liberty views, insertion files and SDC); the tile's GDS and SPEF differ, and
        every file of the top is new.
 
@@ -474,27 +472,26 @@ Views
 =====
 
 The view check of release 1.2 (run release-1.2), on its layouts and the sign-off command's SPEF,
-passed, as that of run release-1.2-b had on the same layouts: every
-pin check of both levels lies inside the bound at SS, TT and FF in both modes, the tile within
--0.8 and +1.9 ps and the top within -2.6 and +2.9 ps. The top's tap, result, step and scan inputs,
-466 checks outside the bound in 1.1, are within -2.3 and +2.5 ps. The closest check to the bound
-is the hold of ``scan_out`` at SS in shift mode, 2.9 ps optimistic against 3 ps (+2.55 ps in run
-release-1.2-a, whose view check gave the tile -0.8 to +1.5 ps and the top -2.4 to +2.6 ps). That
-pin, ``scan_out[40]``, is chain 4 of ``u_tile6``, and the top's view is written on the tile's views,
-so their errors add up: read from the check's tables, the tile's view of ``u_tile6/scan_out[4]`` is
-1.05 ps optimistic at SS against flat timing of the same path (the check's hold figure for the pin is
-313.09 ps with the top's view, 311.24 with the tile's and 310.19 flat), and the top's own part is 1.85 ps; at TT the parts are 0.82 and
-1.65 ps, at FF 0.55 and 1.24 ps. Where the top's part arises was not traced. The
-tables are in doc/integration.rst (How the views were checked), printed by
+passed, as that of run release-1.2-b had on the same layouts: every pin check of both levels lies
+inside the bound at SS, TT and FF in both modes, the tile within -0.8 and +1.9 ps and the top within
+-2.6 and +2.9 ps. The top's tap, result, step and scan inputs, 466 checks outside the bound in 1.1,
+are within -2.3 and +2.5 ps. The closest check to the bound is the hold of ``scan_out`` at SS in
+shift mode, 2.9 ps optimistic against 3 ps (+2.55 ps in run release-1.2-a, whose view check gave the
+tile -0.8 to +1.5 ps and the top -2.4 to +2.6 ps). That pin, ``scan_out[40]``, is chain 4 of
+``u_tile6``, and the top's view is written on the tile's views, so their errors add up. In the
+check's tables the pin's hold figure at SS is 313.09 ps with the top's view, 311.24 ps with the
+tile's view of ``u_tile6/scan_out[4]`` and 310.19 ps flat: 1.05 ps of the difference is the tile's
+view and 1.85 ps the top's own (doc/integration.rst gives TT and FF). Where the top's part arises
+was not traced. The tables are in doc/integration.rst (How the views were checked), printed by
 ``scripts/view_tables.py`` from the check's summary. The APB context counts from the mean
 ``apb_pclk`` arrival, which the check measured at 68.0, 51.7 and 42.4 ps at SS, TT and FF.
 
 .. image:: rcu_top_port_strips.png
 
-The northwest corner of the routed top of release 1.2 (the image step's ``port_strips.png``, scaled down, fill
-cells hidden): the west strip runs up the left edge and the north strip along the top, with the
-port buffers among the fill, the north tile ``u_tile0`` below and right, and the power straps
-over all.
+The northwest corner of the routed top of release 1.2 (the image step's ``port_strips.png``, scaled
+down, fill cells hidden): the west strip runs up the left edge and the north strip along the top,
+with the port buffers among the fill, the north tile ``u_tile0`` below and right, and the power
+straps over all.
 
 Contents
 ========
