@@ -222,6 +222,16 @@ legalize
 # port budgets follow the tree, so the constraints are read again
 read_sdc $project_root/constraints/$design.flow.sdc
 estimate_parasitics -placement
+
+# chains in clock order
+source $project_root/flow/scan_stitch.tcl
+source $project_root/flow/scan_order.tcl
+set indices {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend indices $chain
+}
+restitch_by_clock $indices top
+estimate_parasitics -placement
 report_clock_skew > $report.skew.txt
 report_worst_slack -max > $report.pre_repair.txt
 report_worst_slack -min >> $report.pre_repair.txt

@@ -304,6 +304,13 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   source $project_root/flow/rcu_top/report_clock.tcl
 }
 
+# chains in clock order
+source $project_root/flow/scan_stitch.tcl
+source $project_root/flow/scan_order.tcl
+restitch_by_clock $core_chains left {*sync_stage1*}
+restitch_by_clock $apb_chains left {*sync_stage1*}
+estimate_parasitics -placement
+
 report_clock_skew > $report.skew.txt
 report_clock_latency -include_internal_latency >> $report.skew.txt
 report_worst_slack -max > $report.pre_repair.txt
