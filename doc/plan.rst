@@ -654,6 +654,50 @@ than 12 um.
 flow/rcu_top/bumps.tcl writes the points from the built grid, and the top's sign-off
 configuration lists them as its sources.
 
+Repair margins
+==============
+
+Timing repair in the flow works on estimated wires, and detailed routing and extraction then move
+every slack. The margins that repair keeps are derived from that movement, measured on the routed
+release 1.2 layouts (run area-power-1.3). For each hold endpoint within 20 ps of the worst at global
+routing, the routed, extracted hold of the same endpoint was compared with the estimate.
+
+.. list-table:: Routed hold less the global-routing estimate, endpoints near the worst
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14
+
+   * - Level
+     - Endpoints
+     - Least
+     - 1st percentile
+     - 5th percentile
+     - Median
+   * - ``rcu_tile``
+     - 3,611
+     - -11.3 ps
+     - -7.5 ps
+     - -4.7 ps
+     - -0.6 ps
+   * - ``rcu_top``
+     - 308
+     - -17.2 ps
+     - -9.5 ps
+     - -5.1 ps
+     - 0.0 ps
+
+Hold repair keeps 8 ps in the tile and 10 ps at the top, the 1st percentile rounded up, on top of
+the 8 ps hold uncertainty. The few endpoints that lose more are left to the closing stage, which
+reads hold on the extracted routed database and puts delay cells ahead of every endpoint under its
+target (3 ps in the tile, 5 ps at the top). The top's estimates come from one global route of the
+finished database rather than from the stage's own incremental routes, and its worst hold there
+differs from the stage's report by 15 ps, so its figures are the weaker of the two.
+
+Setup repair keeps 5 ps. At the 200 worst setup endpoints, routing and extraction cost up to
+27 ps in the tile (1st percentile) and 14.5 ps at the top, and the closing stage takes that back by
+swapping cells of the failing paths to SLVT on the routed database, which moves no wire. In
+release 1.2 it swapped 381 cells in the tile (1.53% SLVT) and 7 at the top. Slew and capacitance
+are repaired 20% inside their limits. That margin was not measured.
+
 Timing views
 ============
 

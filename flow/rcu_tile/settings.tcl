@@ -35,7 +35,9 @@ set cts_balance_rounds 6
 # slew and capacitance are repaired 20% inside their limits, since detailed routing lengthens some wires
 set slew_margin 20
 set setup_margin 5
-set hold_margin 12
+# Global routing estimates left one hold endpoint in a hundred 7.5 ps short of its routed hold, and
+# the closing stage repairs the rest on the routed database.
+set hold_margin 8
 
 # global routing
 # M2 and M3 carry the pin access and most short nets, so their capacity is derated harder to move

@@ -53,7 +53,9 @@ set leaf_buffer_reach 25.0
 # slew and capacitance are repaired 20% inside their limits, since detailed routing lengthens some wires
 set slew_margin 20
 set setup_margin 5
-set hold_margin 12
+# Global routing estimates left one hold endpoint in a hundred 9.5 ps short of its routed hold, and
+# the closing stage repairs the rest on the routed database.
+set hold_margin 10
 # After a trial of the closing stage on the second pass's top, one register read 0.3 ps of hold on
 # the rerouted wires, 8 ps less than sign-off had read before the reroute, so the top repairs to 5 ps.
 set eco_hold_target 5.0
