@@ -94,6 +94,82 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
   }
 }
 
+# Power: LVT logic and flops with setup slack to spare to RVT, which at TT draw less internal power.
+# A cell is tried when every path through it keeps eco_power_keep of setup slack, and the cells of
+# any path that then falls under the setup margin are swapped back. The clock network keeps its
+# flavour and so its balance. A flop's clock pin loads its leaf 3% less in RVT, which moves the
+# leaf's arrival by well under a picosecond.
+set eco_power_keep 40
+set power_swapped {}
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_L$} $master] || [regexp {^(ICG|TIE|TAPCELL|FILL|DECAP)} $master]
+      || [regexp {^(clk|clock_)} [$inst getName]]
+      || [$db findMaster [regsub {_L$} $master _R]] eq "NULL"} {
+    continue
+  }
+  set worst 1e6
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst >= $eco_power_keep} {
+    lappend candidates $inst
+  }
+}
+foreach inst $candidates {
+  set master [[$inst getMaster] getName]
+  set twin [regsub {_L$} $master _R]
+  $inst swapMaster [$db findMaster $twin]
+  dict set power_swapped [$inst getName] [list $master $twin]
+}
+puts "eco power: [llength $candidates] cells with $eco_power_keep ps of setup slack to RVT"
+proc restore_power_swaps {insts} {
+  global db power_swapped
+  set restored 0
+  foreach inst $insts {
+    if {$inst ne "NULL" && [dict exists $power_swapped [$inst getName]]} {
+      $inst swapMaster [$db findMaster [lindex [dict get $power_swapped [$inst getName]] 0]]
+      dict unset power_swapped [$inst getName]
+      incr restored
+    }
+  }
+  return $restored
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 10 \
+    -slack_max $eco_setup_margin]
+  set insts {}
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      lappend insts [sta::sta_to_db_inst [[get_property $point pin] instance]]
+    }
+  }
+  set restored [restore_power_swaps $insts]
+  puts "eco power pass $pass: [llength $ends] setup paths under $eco_setup_margin ps, $restored cells back to LVT"
+  if {$restored == 0} {
+    break
+  }
+}
+
+# an endpoint still under the margin gets its whole fan-in cone back
+set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_setup_margin]
+set insts {}
+foreach end $ends {
+  foreach cell [get_fanin -to [get_property $end endpoint] -flat -only_cells] {
+    lappend insts [sta::sta_to_db_inst $cell]
+  }
+}
+puts "eco power: [llength $ends] endpoints still under $eco_setup_margin ps, [restore_power_swaps $insts] cells of their\
+  fan-in back to LVT"
+dict for {name entry} $power_swapped {
+  lappend swapped [list $name {*}$entry]
+}
+puts "eco power: [dict size $power_swapped] cells stay RVT"
+
 set channel [open $report.swaps.txt w]
 puts $channel [join $swapped \n]
 close $channel
