@@ -41,6 +41,33 @@ legalize
 # setup repair
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+
+# An input port whose own buffer repair took away, and whose net now reaches other cells, gets a new
+# buffer ahead of them, and every port net with its buffer is held again. On the top rebuilt on the
+# release 1.3 tile views, res_valid came out of repair with a wire buffer and a logic buffer on its
+# net and no hold on the net.
+if {$port_strips} {
+  set rebuffered 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $port_clocks
+        || [llength [$net getITerms]] == 0 || [port_buffer $bterm] ne ""} {
+      continue
+    }
+    if {[$bterm getIoType] ne "INPUT"} {
+      error "output [$bterm getName] lost its own buffer in repair"
+    }
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_rebuffer \
+      -net_name port_rebuffer_net
+    incr rebuffered
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[port_buffer $bterm] ne ""} {
+      [$bterm getNet] setDoNotTouch 1
+    }
+  }
+  puts "port buffers: $rebuffered inputs buffered again"
+}
 legalize
 optimize_mirroring
 check_placement -verbose

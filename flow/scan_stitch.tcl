@@ -15,9 +15,19 @@ proc remove_dead_drivers {net} {
     if {[$driver findITerm A] ne "NULL"} {
       set input [[$driver findITerm A] getNet]
     }
-    puts "scan: removed [$driver getName] ([[$driver getMaster] getName]), which drove only [$net getName]"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+    set name [$driver getName]
+    puts "scan: removed $name ([[$driver getMaster] getName]), which drove only [$net getName]"
+    # A buffer goes through the resizer, which keeps the timer's graph in step. Destroyed in the
+    # database alone, a repair buffer left a pin in the graph, and repair_design then crashed on it.
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      remove_buffers [get_cells $name]
+      if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        error "scan: $name was not removed"
+      }
+    } else {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
     set net $input
   }
 }
