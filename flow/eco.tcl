@@ -96,10 +96,13 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
 
 # Power: LVT logic and flops with setup slack to spare to RVT, which at TT draw less internal power.
 # A cell is tried when every path through it keeps eco_power_keep of setup slack, and the cells of
-# any path that then falls under the setup margin are swapped back. The clock network keeps its
+# any path that then falls under eco_power_margin are swapped back. The clock network keeps its
 # flavour and so its balance. A flop's clock pin loads its leaf 3% less in RVT, which moves the
 # leaf's arrival by well under a picosecond.
 set eco_power_keep 40
+if {![info exists eco_power_margin]} {
+  set eco_power_margin $eco_setup_margin
+}
 set power_swapped {}
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -141,7 +144,7 @@ proc restore_power_swaps {insts} {
 }
 for {set pass 0} {$pass < 20} {incr pass} {
   set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 10 \
-    -slack_max $eco_setup_margin]
+    -slack_max $eco_power_margin]
   set insts {}
   foreach end $ends {
     foreach point [get_property $end points] {
@@ -149,21 +152,21 @@ for {set pass 0} {$pass < 20} {incr pass} {
     }
   }
   set restored [restore_power_swaps $insts]
-  puts "eco power pass $pass: [llength $ends] setup paths under $eco_setup_margin ps, $restored cells back to LVT"
+  puts "eco power pass $pass: [llength $ends] setup paths under $eco_power_margin ps, $restored cells back to LVT"
   if {$restored == 0} {
     break
   }
 }
 
 # an endpoint still under the margin gets its whole fan-in cone back
-set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_setup_margin]
+set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_power_margin]
 set insts {}
 foreach end $ends {
   foreach cell [get_fanin -to [get_property $end endpoint] -flat -only_cells] {
     lappend insts [sta::sta_to_db_inst $cell]
   }
 }
-puts "eco power: [llength $ends] endpoints still under $eco_setup_margin ps, [restore_power_swaps $insts] cells of their\
+puts "eco power: [llength $ends] endpoints still under $eco_power_margin ps, [restore_power_swaps $insts] cells of their\
   fan-in back to LVT"
 dict for {name entry} $power_swapped {
   lappend swapped [list $name {*}$entry]

@@ -59,6 +59,9 @@ set hold_margin 10
 # After a trial of the closing stage on the second pass's top, one register read 0.3 ps of hold on
 # the rerouted wires, 8 ps less than sign-off had read before the reroute, so the top repairs to 5 ps.
 set eco_hold_target 5.0
+# Flat timing read the top's port paths up to 8.1 ps below the top's own constraints in run
+# release-1.3-a, where the closing stage's RVT swaps had left them 5 ps, so those swaps keep 15 ps.
+set eco_power_margin 15
 
 # global routing
 # over the tiles only M6 and M7 are free, so the band's M2 and M3 are derated as in the tile
