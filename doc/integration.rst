@@ -312,8 +312,12 @@ release-1.2-a read +2.55 ps there (tile -0.8 to +1.5 ps, top -2.4 to +2.6 ps). T
 ``scan_out[40]``, is chain 4 of ``u_tile6``, and the top's view of it is written on the tile's
 view, so the two views' errors add up: at SS the tile's view of ``u_tile6/scan_out[4]`` is
 1.05 ps optimistic against flat timing of the same path, and the top's own part is 1.85 ps (at TT
-0.82 and 1.65 ps, at FF 0.55 and 1.24 ps), as read from the check's tables. Where the top's part
-comes from was not traced.
+0.82 and 1.65 ps, at FF 0.55 and 1.24 ps), as read from the check's tables. The top's part is
+the clock port's net, which runs unbuffered from the pin at the southwest corner to the first
+trunk buffer in the band. The view counts that wire's delay in its clock-to-output arcs and its
+capacitance in its clock pin, so a chip's driving cell sees the whole capacitance lumped and the
+wire's delay comes on top, where flat timing has the driver see the RC net. A clock buffer at the
+pin would remove it (runs/area-power-1.3.rst, The top's view of scan_out).
 
 ``rcu_tile`` (eight copies, 1,672 pins):
 

@@ -702,6 +702,36 @@ router's count. A dash means the stage was not reached.
      - 0
      - 3,446 tile, 3,194 top (logic)
      - ``release-1.2.rst`` (PASS at both levels and with --release; every own check passing, views within -0.8 to +1.9 ps tile and -2.6 to +2.9 ps top; layouts equal to release-1.2-b's by MD5)
+   * - area-power-1.3
+     - both
+     - measurement of release 1.2's routed layouts: hold buffers, stage slack against routed slack, power by group
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``area-power-1.3.rst`` (2,914 hold buffers in the tile, 2,522 of them on scan inputs; repair margins derived)
+   * - release-1.3-a
+     - both
+     - tile at b0b192b, top at c2c4acb, to GDS, sign-off at both levels and flat timing
+     - +5.3 tile, +5.8 top
+     - 0
+     - +5.4 tile, +4.7 top
+     - 0
+     - 0
+     - 3,259 tile, 3,151 top (logic)
+     - ``area-power-1.3.rst`` (FAIL on goals: tile power 3.771 mW, top area and power; 346 and 1,386 hold buffers; flat timing -3.1 ps at SS on res_valid's paths after the top's RVT swaps)
+   * - release-1.3-b
+     - rcu_top
+     - closing stage at 01177de on release-1.3-a's routed top, then sign-off and the project's own checks
+     - +15.8
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 3,151 (logic)
+     - ``area-power-1.3.rst`` (FAIL on goals: area 3,151.25 um2, power 81.00 mW; flat timing passes, +3.1 ps setup at SS; view check fails at five scan_out pins, +3.02 to +3.38 ps)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and

@@ -34,15 +34,30 @@ layouts the release build repeats by MD5, failed only on the pending row of that
 commit still held. The mutants that survive the benches are argued in doc/design_review.rst
 (rows M1 to M4).
 
+Main is ahead of release 1.2 with the work toward release 1.3, which recovers area and power with
+the RTL, the testbench and every locked limit unchanged (runs/area-power-1.3.rst). The scan chains
+are stitched again in clock order once the tree stands, hold repair keeps the margins derived in
+doc/plan.rst (Repair margins), and the closing stage swaps cells and flops with setup slack to
+spare to RVT. The goals of release 1.3, 5% below release 1.2 in cell area and power at each level,
+are in the levels' sign-off configurations. In runs release-1.3-a and release-1.3-b (commit b0b192b
+for the tile, c2c4acb and 01177de for the top) the tile's hold buffers fell from 2,914 to 346 and
+its cell area met its goal (3,259.1 um2), while its power (3.771 mW, goal 3.661) and the top's
+area (3,151.2 um2, goal 3,034) and power (81.00 mW, goal 79.77) did not, so `make signoff` on main
+fails the `goals` check until those goals are met or listed. The project's view check failed on
+that build at five of the top's `scan_out` pins (below). No release has been made from main since
+1.2.
+
 What stays open, with its figure and cause in the records named:
 
 - The clock roots' rule is relaxed to the kit's spacing on M1 to M3 in the closing stage, because
   the router reads back its own tapered pin access without the taper. That cause was read in the
   router's source and not reproduced by itself (runs/release-1.2.rst).
-- The top's view of `scan_out` holds 2.9 ps optimistic at SS in shift mode, against the bound of
-  3 ps, in run release-1.2. Of that, 1.05 ps is the tile's own view of the chain's output, which
-  the top's view is written on, and 1.85 ps the top's; the top's part was not traced (doc/integration.rst,
-  How the views were checked).
+- The top's view of `scan_out` holds 2.9 ps optimistic at SS in shift mode in run release-1.2,
+  against the bound of 3 ps, and 3.02 to 3.38 ps at five pins in run release-1.3-b, outside it. Of
+  release 1.2's 2.9 ps, 1.05 ps is the tile's own view of the chain's output, which the top's view
+  is written on, and 1.85 ps the top's. The top's part was traced to the clock port's unbuffered
+  net, whose wire the view counts both in its arc and in its clock pin's capacitance; the buffer
+  at the pin that would remove it is not yet built (runs/area-power-1.3.rst).
 - The leaf clock buffer move counts the tree builder's dummy loads among a leaf's sinks, so one
   moved leaf stands half way between its registers and its dummy load (runs/release-1.2.rst).
 - `crossings` lists the paths from `scan_in` to the tiles' chain heads in functional mode as
@@ -140,7 +155,7 @@ input is added to a stage by naming it inside the stage's `$(call content,...)`.
 | `tests/cases/` | Generated stimulus and expected events, one folder per run |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Synthesis settings and the Tcl stages of each level |
-| `scripts/` | The project's own checks: floorplan and scan, SLVT share, four-state, scan shift, testbench on netlists, flat timing and IR sum, and the flow's content stamps with their check |
+| `scripts/` | The project's own checks: floorplan and scan, SLVT share, four-state, scan shift, testbench on netlists, flat timing and IR sum, and the flow's content stamps with their check; measurements of hold buffers, repair estimates against routed slack, and area and power by group |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `designs/` | The design descriptions that the sign-off command reads |
 | `runs/` | Run table, run records and layout pictures |
