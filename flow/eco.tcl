@@ -104,6 +104,7 @@ if {![info exists eco_power_margin]} {
   set eco_power_margin $eco_setup_margin
 }
 set power_swapped {}
+set power_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $eco_power_margin)}]
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -172,6 +173,9 @@ dict for {name entry} $power_swapped {
   lappend swapped [list $name {*}$entry]
 }
 puts "eco power: [dict size $power_swapped] cells stay RVT"
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $power_floor - 0.01} {
+  error "eco power: setup slack [sta::time_sta_ui [sta::worst_slack_cmd max]] ps after the swaps, under $power_floor ps"
+}
 
 set channel [open $report.swaps.txt w]
 puts $channel [join $swapped \n]
