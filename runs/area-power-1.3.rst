@@ -196,6 +196,9 @@ Fixes
   place of 12 ps at both.
 * The closing stage swaps LVT cells and flops whose every path keeps 40 ps of setup slack to RVT,
   and swaps back the cells of any path that then falls under 5 ps in the tile or 15 ps at the top.
+  It stops with an error if setup then ends below that margin or below its slack before the
+  swaps, whichever is lower. On a copy without the swap-back it stopped at -118.4 ps on release
+  1.2's routed tile, and the stage itself passed there with 3,840 cells in RVT.
 * Placement removes the buffers that a stitch leaves driving nothing through the resizer, and
   buffers an input again where repair took its port buffer away. Both were met when the top was
   placed on the new tile views: the first as a crash of repair_design, the second as a port
