@@ -366,7 +366,8 @@ the bound of 3 ps, where release 1.2 read +2.9 ps at its worst. That is the erro
 whose fix is not yet built.
 
 The goals of the tile's power and the top's area and power were missed. This was the first of
-the attempts on them, and none is listed in ``signoff/pending``.
+the attempts on them. Each stands in ``signoff/pending`` with its figure and cause, as does the
+view check's miss.
 
 ``make signoff`` was not run as one target. Commit c2c4acb changed an input of the tile's
 placement after the tile had been built, so make would have built the tile again, and the top's

@@ -736,4 +736,5 @@ router's count. A dash means the stage was not reached.
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and
 ``rcu_top_routed.png`` the routed top of release 1.2 (run release-1.2), ``rcu_top_port_strips.png``
-its northwest corner, both from the flow's image step, scaled down.
+its northwest corner, both from the flow's image step, scaled down. ``rcu_tile_routed_release-1.3-a.png`` and
+``rcu_top_routed_release-1.3-b.png`` are the routed tile and top of those runs, from the same step.

@@ -42,10 +42,10 @@ spare to RVT. The goals of release 1.3, 5% below release 1.2 in cell area and po
 are in the levels' sign-off configurations. In runs release-1.3-a and release-1.3-b (commit b0b192b
 for the tile, c2c4acb and 01177de for the top) the tile's hold buffers fell from 2,914 to 346 and
 its cell area met its goal (3,259.1 um2), while its power (3.771 mW, goal 3.661) and the top's
-area (3,151.2 um2, goal 3,034) and power (81.00 mW, goal 79.77) did not, so `make signoff` on main
-fails the `goals` check until those goals are met or listed. The project's view check failed on
-that build at five of the top's `scan_out` pins (below). No release has been made from main since
-1.2.
+area (3,151.2 um2, goal 3,034) and power (81.00 mW, goal 79.77) did not. The three misses are
+listed in `signoff/pending`, so the sign-off command reports them as open. The project's view
+check failed on that build at five of the top's `scan_out` pins (below); it is listed there too,
+and it still fails `make signoff`. No release has been made from main since 1.2.
 
 What stays open, with its figure and cause in the records named:
 
