@@ -86,6 +86,18 @@ proc port_buffer {bterm} {
   return [expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : ""}]
 }
 
+# every port net that meets its own buffer held, so that repair adds no cell on the port's side
+proc hold_port_nets {} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[port_buffer $bterm] ne ""} {
+      [$bterm getNet] setDoNotTouch 1
+      incr held
+    }
+  }
+  return $held
+}
+
 proc place_port_buffers {} {
   global port_strip_rows port_strip_width
   set block [ord::get_db_block]

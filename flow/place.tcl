@@ -61,12 +61,7 @@ if {$port_strips} {
       -net_name port_rebuffer_net
     incr rebuffered
   }
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[port_buffer $bterm] ne ""} {
-      [$bterm getNet] setDoNotTouch 1
-    }
-  }
-  puts "port buffers: $rebuffered inputs buffered again"
+  puts "port buffers: $rebuffered inputs buffered again, [hold_port_nets] port nets held"
 }
 legalize
 optimize_mirroring

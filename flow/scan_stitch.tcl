@@ -17,8 +17,9 @@ proc remove_dead_drivers {net} {
     }
     set name [$driver getName]
     puts "scan: removed $name ([[$driver getMaster] getName]), which drove only [$net getName]"
-    # A buffer goes through the resizer, which keeps the timer's graph in step. Destroyed in the
-    # database alone, a repair buffer left a pin in the graph, and repair_design then crashed on it.
+    # A buffer is removed through the resizer, which keeps the timer in step. On the top placed on
+    # the release 1.3 tile views, a repair buffer destroyed in the database alone was followed by a
+    # crash of repair_design (signal 11 in findFlatDbNet).
     if {[string match BUF* [[$driver getMaster] getName]]} {
       remove_buffers [get_cells $name]
       if {[[ord::get_db_block] findInst $name] ne "NULL"} {
