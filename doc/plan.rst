@@ -334,6 +334,25 @@ bounding box is therefore moved to that centre before the tree is balanced. In r
 and gave them 60 to 63 ps of clock slew at TT, over the limit of 60 ps. Every other leaf stood
 within 23 um of its sinks' centre, and none of its registers saw 50 ps.
 
+The tree builder gives every level of its trees the largest buffer of its list, BUFx12f, and adds
+dummy loads to even out its levels. A buffer's internal power hardly depends on its load, and in
+run release-1.3-a the leaf buffers drew 0.80 mW of the tile's 3.77 mW at TT on the workload, and
+3.1 mW of the top's own 10.6 mW, whose registers are ungated. Once a tree is built, each leaf
+buffer (one that drives only register clock pins) therefore takes the smallest of BUFx4f, BUFx6f,
+BUFx8 and BUFx12f that keeps the clock slew at each of its registers within 50 ps at SS on
+placement estimates (flow/clock_leaves.tcl), and the branches are balanced after that. With every
+leaf of release-1.3-a's routed layouts a BUFx6f, the tile drew 3.63 mW and the top's own cells
+9.76 mW, the worst register clock slew at TT rose from 28 to 35 ps in the tile and from 33 to 41 ps
+at the top against the limit of 60 ps, and the tile's late arrivals at SS moved by at most 3 ps.
+The dummy loads (194 cells in the tile and 185 at the top, 20 and 30 um2) are left out, since the
+flow balances the branches itself.
+
+The first buffer of the top's trunk stands at the clock pin, in the west port strip, where
+legalizing keeps it as it keeps a port buffer. The port's net is then a stub into one buffer's
+input, and the 80 um up the west edge to the band lies behind that buffer. Standing at the band's
+corner, that buffer left the wire on the port's net, which the top's timing view can only write
+as capacitance on its clock pin and delay in its clock-to-output arcs (runs/area-power-1.3.rst).
+
 The tree builder gives the clock root nets a non-default rule of double spacing (twice the
 minimum spacing, one track pitch on ASAP7). The first detailed route tapers these nets to the
 kit's spacing where they reach their pins, but the taper is not kept in the database, so a later

@@ -93,9 +93,11 @@ foreach gate $gates {
 
 # trees below the gates
 # clock wires are estimated as M5 rather than at the platform's 51 ohm/um, which oversizes the tree
+# The builder's dummy loads (194 inverters and buffers, 19.8 um2, in run release-1.3-a) even out the
+# loads of its levels; the branches are balanced below by delay buffers, so they are left out.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets $branch_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 foreach branch $branches {
   set sinks($branch) [clock_sinks [output_pin $branch]]
 }
@@ -144,6 +146,9 @@ proc branch_middles {} {
 }
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/$design.flow.sdc
+estimate_parasitics -placement
+source $project_root/flow/clock_leaves.tcl
+size_clock_leaves $cts_leaf_ladder $cts_leaf_slew
 branch_middles
 set target -1e9
 foreach branch $branches {

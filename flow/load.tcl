@@ -86,6 +86,17 @@ proc port_buffer {bterm} {
   return [expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : ""}]
 }
 
+# A clock port whose tree begins with one buffer at its pin: that buffer, once the tree is built, or
+# an empty string. It takes a site of the port strip as a port buffer does, but its net is not held.
+proc pin_clock_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  return [expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : ""}]
+}
+
 # every port net that meets its own buffer held, so that repair adds no cell on the port's side
 proc hold_port_nets {} {
   set held 0
@@ -138,6 +149,9 @@ proc place_port_buffers {} {
   set farthest 0
   foreach bterm [$block getBTerms] {
     set buffer [port_buffer $bterm]
+    if {$buffer eq "" && [info exists ::pin_clock_buffers] && [$bterm getName] in $::pin_clock_buffers} {
+      set buffer [pin_clock_buffer $bterm]
+    }
     if {$buffer eq ""} {
       continue
     }

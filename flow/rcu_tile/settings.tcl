@@ -20,6 +20,10 @@ set scan_chain_limit 700
 # the tile's own insertion is budgeted at 200 ps of the chip's 600 ps from the corner pin
 set cts_buffers BUFx12f_ASAP7_75t_L
 set cts_root_buffer BUFx12f_ASAP7_75t_L
+# leaves sized down to their load, smallest first, while each register's clock slew stays within
+# 50 ps at SS on placement estimates (about 37 ps at TT against the limit of 60 ps)
+set cts_leaf_ladder {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_leaf_slew 50
 set clock_bottom_layer M4
 # the ungated registers sit behind a buffer in place of a gate, and gates are grouped on a 24 um grid
 set cts_free_gate BUFx4_ASAP7_75t_L

@@ -52,14 +52,19 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # trunk from the corner pin north along the west edge into the band, then east to the centre gap
-# the band holds the only rows, so the first buffer stands at its southwest corner
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set sram_box [[$block findInst u_replay.u_sram_a0_lo.u_macro] getBBox]
 set centre_y [expr {([$sram_box yMin] + [$sram_box yMax]) / 2.0 / $dbu}]
 set tile_box [[$block findInst u_tile4] getBBox]
 set band_bottom [expr {[$tile_box yMax] / $dbu + 2.0}]
-set trunk [clock_buffer clock_trunk_0 $trunk_buffer 1.0 $band_bottom $clock_net]
+# The first trunk buffer stands at the pin, in the west port strip, where legalizing places it as a
+# port buffer. Standing at the band's corner it left the port's net 80 um long, unbuffered, and the
+# top's timing view put that wire in its clock pin's capacitance and in its clock-to-output arcs,
+# which read hold at scan_out up to 3.38 ps better than flat timing (run release-1.3-b).
+set clock_pin [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set trunk [clock_buffer clock_trunk_0 $trunk_buffer 1.0 [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2.0 / $dbu}] \
+  $clock_net]
 set trunk [clock_buffer clock_trunk_1 $trunk_buffer [expr {$centre_x / 2}] $band_bottom $trunk]
 set centre [clock_buffer clock_centre $trunk_buffer $centre_x $centre_y $trunk]
 
@@ -144,14 +149,16 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+# The builder's dummy loads (185 inverters and buffers, 30.2 um2 and 0.25 mW at TT, in run
+# release-1.3-b) even out the loads of its levels; the taps are balanced below by their delay
+# chains, so they are left out.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay -dont_use_dummy_load
 
 # A leaf buffer further than leaf_buffer_reach from the centre of its sinks' bounding box is moved
 # to that centre. The builder sets a leaf at its branch point, which on a small gated tree can lie
 # far from the registers that the leaf drives, and the leaf's wire then carries their whole spread.
-# The builder's dummy loads count as sinks and are not moved.
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -258,6 +265,9 @@ legalize
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/rcu_top.flow.sdc
+estimate_parasitics -placement
+source $project_root/flow/clock_leaves.tcl
+size_clock_leaves $cts_leaf_ladder $cts_leaf_slew
 estimate_parasitics -placement
 
 # delay chains sized so that each tap's registers and srams centre on the tiles' flops at both corners

@@ -13,6 +13,8 @@ set port_strip_rows 4
 set port_strip_width 1.89
 set port_buffer_reach 5.0
 set port_clocks {clk apb_pclk}
+# clock ports whose first tree buffer stands at the pin, in the port strip
+set pin_clock_buffers {clk}
 
 # routing
 set top_layer M7
@@ -36,6 +38,10 @@ set apb_chains {53}
 # through chains of delay buffers, sized from that insertion at each run
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
+# leaves sized down to their load, smallest first, while each register's clock slew stays within
+# 50 ps at SS on placement estimates (about 37 ps at TT against the limit of 60 ps)
+set cts_leaf_ladder {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_leaf_slew 50
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_bottom_layer M4
 # the trees below the taps are estimated on M7, since on M5 the builder's own trees spread 30 ps more
