@@ -1,6 +1,13 @@
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold $hold_margin
+# A level that sets downsize_keep sizes its buffers down where setup has that slack to spare. This
+# stage ends on placement estimates: in the global-route stage the resized cells left the
+# parasitics stale, and repair stopped there (EST-0104), even after the route was estimated again.
+if {[info exists downsize_keep]} {
+  source $project_root/flow/downsize.tcl
+  downsize_with_slack $downsize_keep $downsize_slew
+}
 legalize
 optimize_mirroring
 check_placement -verbose

@@ -69,7 +69,7 @@ $(eval $(call flow_level,rcu_tile))
 # clock tree of a level without macros
 define flow_cts
 $$($(1)_BUILD)/6_cts.odb: $$(call content,$$($(1)_BUILD)/5_place.odb $$($(1)_COMMON) $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/clock_leaves.tcl \
-  $(FLOW_ROOT)/flow/cts_repair.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/scan_order.tcl $(FLOW_ROOT)/constraints/$(1).sdc)
+  $(FLOW_ROOT)/flow/cts_repair.tcl $(FLOW_ROOT)/flow/downsize.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/scan_order.tcl $(FLOW_ROOT)/constraints/$(1).sdc)
 	$$(call stage,$$(call flow_stage,$(1),flow/cts.tcl,6_cts))
 
 .PHONY: $(1)-cts
@@ -195,7 +195,7 @@ rcu_top-final-check: $(rcu_top_BUILD)/final.odb
 	cd $(FLOW_ROOT) && $(rcu_top_ENV) LEVEL=rcu_top DB=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
 $(rcu_top_BUILD)/6_cts.odb: $(call content,$(rcu_top_BUILD)/5_place.odb $(rcu_top_COMMON) $(FLOW_ROOT)/flow/rcu_top/cts.tcl $(FLOW_ROOT)/flow/clock_leaves.tcl \
-  $(FLOW_ROOT)/flow/cts_repair.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/scan_order.tcl $(FLOW_ROOT)/flow/rcu_top/report_clock.tcl $(FLOW_ROOT)/constraints/rcu_top.sdc \
+  $(FLOW_ROOT)/flow/cts_repair.tcl $(FLOW_ROOT)/flow/downsize.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/scan_order.tcl $(FLOW_ROOT)/flow/rcu_top/report_clock.tcl $(FLOW_ROOT)/constraints/rcu_top.sdc \
   $(FLOW_ROOT)/constraints/rcu_top.engine.tcl $(rcu_tile_BUILD)/views/rcu_tile.lef \
   $(addprefix $(rcu_tile_BUILD)/views/rcu_tile_,slow.insertion fast.insertion typical.insertion))
 	$(call stage,$(call flow_stage,rcu_top,flow/rcu_top/cts.tcl,6_cts,$(rcu_top_ENV)))

@@ -86,6 +86,19 @@ proc port_buffer {bterm} {
   return [expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : ""}]
 }
 
+# Hold repair to the margin. A level that lists hold_cells frees those delay cells for this repair
+# alone, since every other repair would take them as slow buffers.
+proc repair_hold {margin} {
+  global hold_cells
+  if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+  }
+  repair_timing -hold -hold_margin $margin -verbose
+  if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+  }
+}
+
 # A clock port whose tree begins with one buffer at its pin: that buffer, once the tree is built, or
 # an empty string. It takes a site of the port strip as a port buffer does, but its net is not held.
 proc pin_clock_buffer {bterm} {

@@ -35,7 +35,7 @@ if {$route eq "global"} {
   # repair against routed wires, then legalize and reroute what moved
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_hold $hold_margin
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   global_route -start_incremental
   legalize
@@ -45,7 +45,7 @@ if {$route eq "global"} {
   # they left 10 ps hold misses at the top, so a second round repairs on the rerouted wires.
   estimate_parasitics -global_routing
   report_stage $build_dir/reports/7_groute.first_round.txt
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_hold $hold_margin
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   global_route -start_incremental
   legalize
