@@ -718,12 +718,14 @@ release 1.2 it swapped 381 cells in the tile (1.53% SLVT) and 7 at the top. Slew
 are repaired 20% inside their limits. That margin was not measured.
 
 The top frees the kit's delay cells (HB1xp67 to HB4xp67, barred by the platform with every *xp*
-cell) for hold repair alone, and the repair takes the one with the most hold delay per area,
+cell) for the tree stage's hold repair alone, and the repair takes the one with the most hold delay per area,
 HB4xp67, about 36 ps at FF in 0.102 um2 against 15 ps in 0.073 um2 for a BUFx2. Most of the top's
 hold delay sits ahead of the SRAMs' inputs, whose model asks for 50 ps of hold at every corner. At
 the tree stage of a trial top (release-1.3-b's placement on release-1.3-a's tile views, with this
 release's tree), the repair met its 10 ps with 288 HB4xp67 and one BUFx2 (29.5 um2) where BUFx2
-alone took 581 (42.4 um2). After the tree's repair, the top also sizes down every repair buffer
+alone took 581 (42.4 um2). The global-route stage repairs with BUFx2, since there 24 more
+HB4xp67, seven sites wide, found no site near the SRAM inputs (DPL-0036). After the tree's repair,
+the top also sizes down every repair buffer
 and inverter whose worst setup slack at SS stays at 25 ps or more on the smaller cell and whose
 output slew stays within 80 ps (the tiles' input limit of 100 ps less the 20% margin); on that top
 it resized 421 of 1,345 such cells, 14.1 um2 (flow/downsize.tcl). Both run on placement

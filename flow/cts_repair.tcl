@@ -1,6 +1,6 @@
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_hold $hold_margin
+repair_hold $hold_margin [expr {[info exists tree_hold_cells] ? $tree_hold_cells : {}}]
 # A level that sets downsize_keep sizes its buffers down where setup has that slack to spare. This
 # stage ends on placement estimates: in the global-route stage the resized cells left the
 # parasitics stale, and repair stopped there (EST-0104), even after the route was estimated again.

@@ -86,16 +86,15 @@ proc port_buffer {bterm} {
   return [expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : ""}]
 }
 
-# Hold repair to the margin. A level that lists hold_cells frees those delay cells for this repair
-# alone, since every other repair would take them as slow buffers.
-proc repair_hold {margin} {
-  global hold_cells
-  if {[info exists hold_cells]} {
-    unset_dont_use $hold_cells
+# Hold repair to the margin. Delay cells given as cells are freed for this repair alone, since every
+# other repair would take them as slow buffers.
+proc repair_hold {margin {cells {}}} {
+  if {[llength $cells]} {
+    unset_dont_use $cells
   }
   repair_timing -hold -hold_margin $margin -verbose
-  if {[info exists hold_cells]} {
-    set_dont_use $hold_cells
+  if {[llength $cells]} {
+    set_dont_use $cells
   }
 }
 

@@ -62,11 +62,13 @@ set setup_margin 5
 # Global routing estimates left one hold endpoint in a hundred 9.5 ps short of its routed hold, and
 # the closing stage repairs the rest on the routed database.
 set hold_margin 10
-# Hold repair may use the kit's delay cells, which the platform bars with every *xp* cell. The
-# repair takes the one with the most hold delay per area, HB4xp67: at the tree stage of a trial top
-# (doc/plan.rst, Repair margins) it met hold with 288 of them and one BUFx2 (29.5 um2), where BUFx2
-# alone took 581 (42.4 um2). Its pins are M1 bars at the cell's edges, as a buffer's are.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The tree stage's hold repair may use the kit's delay cells, which the platform bars with every
+# *xp* cell. The repair takes the one with the most hold delay per area, HB4xp67: at the tree stage
+# of a trial top (doc/plan.rst, Repair margins) it met hold with 288 of them and one BUFx2
+# (29.5 um2), where BUFx2 alone took 581 (42.4 um2). Its pins are M1 bars at the cell's edges, as a
+# buffer's are. The global-route stage repairs with BUFx2: there the HB4xp67, seven sites wide,
+# left 24 cells beside the SRAM inputs that legalizing could not place (DPL-0036).
+set tree_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Buffers and inverters with 25 ps of setup slack are sized down after the tree's repair (flow/downsize.tcl):
 # routing and extraction cost the top's 200 worst setup endpoints up to 14.5 ps in release 1.2
 # (doc/plan.rst, Repair margins), and the setup margin is 5 ps. The slew of 80 ps is the tiles'
