@@ -296,10 +296,13 @@ if {$level eq "rcu_top"} {
   set unbuffered {}
   set far_buffers {}
   set farthest 0.0
+  # a clock port of pin_clock_buffers whose tree has begun counts its first buffer as its port buffer
+  set pin_clocks [expr {[info exists pin_clock_buffers] ? $pin_clock_buffers : {}}]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk apb_pclk} || $net eq "NULL"
-        || [llength [$net getITerms]] == 0} {
+    set pin_clock [expr {[$bterm getName] in $pin_clocks && $net ne "NULL" && [llength [$net getITerms]] == 1}]
+    if {[$bterm getSigType] in {POWER GROUND} || ([$bterm getName] in {clk apb_pclk} && !$pin_clock)
+        || $net eq "NULL" || [llength [$net getITerms]] == 0} {
       continue
     }
     set buffer ""
