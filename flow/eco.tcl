@@ -177,6 +177,65 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $power_floor - 0.01} {
   error "eco power: setup slack [sta::time_sta_ui [sta::worst_slack_cmd max]] ps after the swaps, under $power_floor ps"
 }
 
+# Slew: a pin over its limit on the extracted wires gets the driver of its net in SLVT, which drives
+# harder on the same layout. Repair works 20% inside the limits on estimated wires, and in run
+# release-1.3-c an INVx1 that drives 85 um of wire from the band to a north output buffer still gave
+# that buffer 350.6 ps at SS against 320.
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*$} $line] || [regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      close $channel
+      error "eco slew: unread line in $file: $line"
+    }
+    lappend pins $pin
+  }
+  close $channel
+  return $pins
+}
+for {set pass 0} {1} {incr pass} {
+  set pins [slew_violators $report.slew.txt]
+  if {![llength $pins]} {
+    break
+  }
+  if {$pass == 4} {
+    error "eco slew: [llength $pins] pins still over their slew limit: [lrange $pins 0 4]"
+  }
+  set moved 0
+  foreach name $pins {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {_ASAP7_75t_[LR]$} $master] || [regexp {^(ICG|TIE)} $master]} {
+        continue
+      }
+      set twin [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
+      if {[$db findMaster $twin] eq "NULL"} {
+        continue
+      }
+      $inst swapMaster [$db findMaster $twin]
+      lappend swapped [list [$inst getName] $master $twin]
+      incr moved
+    }
+  }
+  puts "eco slew pass $pass: [llength $pins] pins over their limit, $moved drivers to SLVT"
+  if {$moved == 0} {
+    error "eco slew: no driver to swap for [lrange $pins 0 4]"
+  }
+}
+
 set channel [open $report.swaps.txt w]
 puts $channel [join $swapped \n]
 close $channel
