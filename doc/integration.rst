@@ -316,8 +316,11 @@ view, so the two views' errors add up: at SS the tile's view of ``u_tile6/scan_o
 the clock port's net, which runs unbuffered from the pin at the southwest corner to the first
 trunk buffer in the band. The view counts that wire's delay in its clock-to-output arcs and its
 capacitance in its clock pin, so a chip's driving cell sees the whole capacitance lumped and the
-wire's delay comes on top, where flat timing has the driver see the RC net. A clock buffer at the
-pin would remove it (runs/area-power-1.3.rst, The top's view of scan_out).
+wire's delay comes on top, where flat timing has the driver see the RC net. Main now puts the
+trunk's first buffer at the pin, and in run release-1.3-c, a build of main that was not released,
+the top's worst ``scan_out`` hold at SS in shift mode read +2.08 ps, the top's views -1.31 to
++2.08 ps and the tile's -2.11 to +2.80 ps (runs/area-power-1.3.rst, Run release-1.3-c). The
+tables below stay release 1.2's.
 
 ``rcu_tile`` (eight copies, 1,672 pins):
 

@@ -354,25 +354,288 @@ pin, which leaves the port a stub and puts the wire behind a driver that the vie
 made in this build, because it moves the top's insertion, which the engine's port registers must
 keep within 50 ps of their target.
 
-What failed and what was not run
-================================
+Second and third attempts
+=========================
+
+Runs release-1.3-a and -b left the tile's power and the top's area and power short of their goals.
+The power table of those runs pointed at the clock trees, and the area table at the top's hold
+and repair buffers. Each fix below was judged first on the routed databases of runs release-1.3-a
+and -b with the sign-off power setting (``report_power`` at TT with the workload's activity on the
+sign-off parasitics), or on trial stages, and then built in the release (runs/release-1.3.rst).
+
+Clock leaves (second attempt, both levels)
+------------------------------------------
+
+Per cell master, the tile's 416 clock BUFx12f drew 0.80 mW of its 3.77 mW, and the top's 248 drew
+3.11 mW of its own 10.6 mW, since the top's registers are ungated. 300 of the tile's and 203 of the
+top's were leaves, buffers that drive register clock pins only. A buffer's internal power hardly
+follows its load: at the top an unloaded dummy BUFx12f drew 5.9 uW of internal power, a loaded
+leaf 6.4 uW. With the
+leaves swapped on the routed databases, timing aside:
+
+.. list-table:: Leaf buffers swapped on the routed databases of release-1.3-a (tile) and -b (top)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Leaves as
+     - BUFx12f (as built)
+     - BUFx8
+     - BUFx6f
+   * - tile power at TT
+     - 3.77 mW
+     - 3.65 mW
+     - 3.63 mW
+   * - top's own power at TT
+     - 10.6 mW
+     - 9.88 mW
+     - 9.76 mW
+   * - worst register clock slew, TT / SS
+     - 28 / 33 ps (tile), 33 / 38 ps (top)
+     - 33 ps (tile), 39 ps (top) at TT
+     - 35 / 48 ps (tile), 41 / 52 ps (top)
+   * - tile registers' late arrival at SS
+     - 211.8 to 235.9 ps
+     - \-
+     - 214.5 to 236.7 ps
+
+A BUFx4f leaf gave 64 ps (tile) and 67 ps (top) at SS. The flow now sizes each leaf to the
+smallest of BUFx4f, BUFx6f, BUFx8 and BUFx12f that keeps its registers within 50 ps of clock slew at
+SS on placement estimates, before the branches are balanced (``flow/clock_leaves.tcl``), and leaves
+out the tree builder's dummy loads (194 cells, 19.8 um2, in the tile; 185, 30.2 um2 and 0.25 mW at
+the top). The earlier trial that let the tree builder choose among smaller buffers (above) left
+most leaves at BUFx12f and moved the register power; sizing after the tree moved it by 0.002 mW.
+
+On the tile's tree stage (the dev build at commit 2ed2573's flow, whose stages up to the tree are
+equal by MD5 to the release build's) the leaves came out as 287 BUFx4f and 13 BUFx6f, the
+registers' late arrivals at SS spread over 219.1 to 244.1 ps (216.7 to 239.6 before), hold repair
+took 308 buffers (292), and the estimated power at TT fell from 3.82 to 3.58 mW, the clock network
+from 0.914 to 0.667 mW.
+
+The top's clock port (both attempts' view miss)
+-----------------------------------------------
+
+The top's first trunk buffer now stands at the clk pin, in the west port strip, where legalizing
+keeps it as a port buffer and the floorplan check counts it as the port's buffer (above, The top's
+view of scan_out). On the trial top below the floorplan check passed with it among 754 port
+buffers, the farthest 1.31 um from its pin; the old check failed there on ``clock_trunk_0`` as a
+stranger in the strip. ``u_tile0``'s clock pin came at 241.9 ps at SS against 251.6 ps in
+release-1.3-b, since the 80 um wire now hangs on a BUFx16f.
+
+Hold delay cells and sized-down repair buffers (third attempt, top area)
+------------------------------------------------------------------------
+
+A trial top (run trial-top-1.3: release-1.3-b's placement on release-1.3-a's tile views, with
+this release's tree and repairs, at three threads) gave these figures at the tree and global-route
+stages:
+
+.. list-table:: Trial top, cell area (um2) and hold cells
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Build
+     - Tree stage
+     - Global route
+     - Hold cells
+   * - release-1.3-b as built
+     - 3,098.5
+     - 3,151.2
+     - 770 + 615 BUFx2
+   * - clock leaves, no dummy loads, pin buffer
+     - 3,010.9 (BUFx2 only: 581 hold buffers)
+     - \-
+     - \-
+   * - the same with HB4xp67 in the tree stage's hold repair
+     - 3,010.9
+     - \-
+     - 288 HB4xp67 + 1 BUFx2
+   * - and buffers sized down after the tree's repair
+     - 2,996.8
+     - 3,038.8
+     - 287 HB4xp67 + 342 BUFx2
+
+* The kit's delay cells are barred by the platform with every *xp* cell. Freed for hold repair
+  alone, the repair takes HB4xp67 (about 36 ps at FF in 0.102 um2, against 15 ps in 0.073 um2 for
+  a BUFx2). Most of the top's hold delay stands ahead of the SRAMs' inputs, whose model asks for
+  50 ps of hold: in release-1.3-b, 494 of the 889 hold buffers on logic paths were driven from
+  registers of the two tap units (``u_tap_a``, ``u_tap_b``) that write the SRAMs. Freed in the global-route stage too, 24 more HB4xp67 found no site near the
+  SRAM inputs and legalizing stopped (DPL-0036), so that stage repairs with BUFx2.
+* Repair buffers and inverters with at least 25 ps of setup slack at SS on the smaller cell, and an
+  output slew within 80 ps, are sized down after the tree's repair (``flow/downsize.tcl``): 421 of
+  1,345 candidates, 14.1 um2. Tried at the start of the global-route stage, the resized cells left
+  the parasitics stale and repair stopped with EST-0104, even after the route was estimated again.
+  The global-route stage's slew repair then added 145 buffers where release-1.3-b's added 37,
+  which takes back part of the gain; the trial's setup at global route read -17.6 ps at one
+  endpoint (``b_read_panel``), which detailed routing and the closing stage were left to settle.
+
+Tried and not kept in these attempts
+------------------------------------
+
+* ``global_placement -keep_resize_below_overflow 0`` at the top, so that the timing-driven
+  placement's repair at 63% overflow is not kept and ``repair_design`` buffers the final placement
+  instead: 2,174 repair buffers of 377 um2 against 3,499 of 292 um2, and setup at placement
+  -40.5 ps against +0.7 ps, since that repair chose BUFx6f to BUFx24.
+* The SRAMs' clock buffers fed from two levels above the nearest ungated leaf rather than one, so
+  that the SRAM inputs need less hold delay: the tree stage's hold repair took 96 cells rather than
+  289, but the SRAMs' clocks came at 390.4 to 440.6 ps at SS against 437.1 to 479.6 ps for the
+  registers, the flat skew
+  at the tree stage rose to 89.2 ps against the limit of 100, and setup read -25.9 ps there.
+* Every repair buffer and inverter of the routed tile and top at its smallest size, timing aside,
+  bounds that gain: 66.9 um2 and 0.03 mW in the tile, 73.4 um2 and 0.1 mW at the top.
+
+Run release-1.3-c, the first clean build
+========================================
+
+A fresh clone at commit 8863467 ran ``make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12`` with
+``build/`` a link to an empty folder, on 15 cores, from 19:10 to 21:30 (run release-1.3-c). The
+tile's stages up to global routing are equal by MD5 to those of the dev build of run
+tile-leaves-1.3. ``make signoff`` exited with status 2: the tile signed off, the top failed two
+checks, and every project check passed. No release was made from it.
+
+.. list-table:: Run release-1.3-c against release 1.2 and the goals
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.2
+     - release-1.3-c
+     - Goal
+   * - tile cell area
+     - 3,445.97 um2
+     - 3,193.78 um2 (-7.3%)
+     - at most 3,273
+   * - tile power at TT on the workload
+     - 3.854 mW
+     - 3.525 mW (-8.5%)
+     - at most 3.661
+   * - tile hold buffers
+     - 2,914
+     - 323
+     - at most 1,457
+   * - top cell area
+     - 3,193.73 um2
+     - 3,035.48 um2 (-4.95%)
+     - at most 3,034 (missed)
+   * - top power (own cells, tiles, SRAMs)
+     - 81.87 mW
+     - 77.29 mW (9.22, 28.20, 39.87)
+     - at most 79.77
+   * - top hold cells
+     - 2,129
+     - 576 (274 HB4xp67, 302 BUFx2)
+     - \-
+   * - setup / hold, sign-off
+     - tile +7.7 / +7.3 ps, top +7.2 / +5.8 ps
+     - tile +5.2 / +6.1 ps, top +15.3 / +5.0 ps
+     - at least 0
+   * - clock slew at TT
+     - tile 27.9 ps, top 31.9 ps
+     - tile 38.3 ps, top 35.5 ps
+     - at most 60
+   * - closing-stage swaps (to SLVT / to RVT)
+     - tile 381 / 0, top 0 / 7
+     - tile 173 / 4,133, top 22 / 4,426
+     - \-
+
+.. list-table:: Power at TT on the workload by group in run release-1.3-c, total (internal, switching) in mW
+   :header-rows: 1
+   :widths: 22 26 26
+
+   * - Group
+     - Tile
+     - Top's own cells
+   * - clock network
+     - 0.663 (0.282, 0.380)
+     - 2.398 (0.757, 1.640)
+   * - registers
+     - 0.870 (0.780, 0.085)
+     - 4.212 (4.071, 0.139)
+   * - logic
+     - 1.896 (0.887, 1.003)
+     - 2.205 (0.552, 1.650)
+   * - port buffers
+     - 0.055 (0.030, 0.025)
+     - 0.320 (0.067, 0.253)
+   * - hold cells
+     - 0.041 (0.026, 0.015)
+     - 0.086 (0.035, 0.051)
+   * - all, with leakage
+     - 3.525 (2.005, 1.507, leakage 0.013)
+     - 9.22, with the SRAMs' Liberty power 33.09
+
+The hold cells that ``scripts/hold_buffers.tcl`` follows to the pin they serve were, in the tile,
+107 at D pins, 166 between a port and its port buffer's load, 48 at scan inputs and 2 on logic
+(323, 23.6 um2); at the top, 205 at D pins, 22 at SRAM or tile pins, 348 on logic (most of it
+ahead of the SRAMs' inputs) and 7 at scan inputs (582, 50.4 um2, 274 of them HB4xp67).
+
+* ``signoff run signoff/rcu_tile.toml --record``: SIGNOFF PASS, 27 checks passed.
+* ``signoff run signoff/rcu_top.toml --record``: SIGNOFF FAIL, 27 checks passed and two failed.
+  ``electrical``: three pins over their slew limit at SS in both modes, ``output698/A`` at
+  350.6 ps and ``output679/A`` at 344.9 ps against 320 ps, and the output of the INVx1 that drives
+  the first (326.2 ps). Each of the two INVx1_R, placed before the tree, drives 85 um of wire from
+  the band's top edge to an output buffer in the north strip; repair had judged those nets inside
+  its 20% margin on estimated wires. ``goals``: cell area 3,035.5 um2 against 3,034; the power goal
+  passed.
+* Flat timing passed: setup +1.9 ps at SS, hold +6.1 ps at FF in both modes; insertion 455.4 ps and
+  skew 65.3 ps at SS from the corner pin; the 619 engine port registers at 398.9 to 432.6 ps at
+  SS, 300.7 to 328.7 ps at TT and 244.2 to 271.0 ps at FF, none outside 50 ps of the target.
+* IR sum passed (VDD 1.556%, VSS 1.632% over both levels); SLVT 0.78% in the tile and 0.10% at
+  the top; scan shift through all 54 chains; the netlist bench (hold response 1 cycle, worst
+  mismatch latency 10 cycles, 32.0 products per term per cycle); four-state, 196 cycles; the
+  self-tests.
+* The view check passed at every pin of both levels: the tile's views within -2.11 and +2.80 ps
+  and the top's within -1.31 and +2.08 ps. The top's worst ``scan_out`` hold at SS in shift mode
+  is +2.08 ps (``scan_out[13]``), where run release-1.3-b read +3.38 ps: the clock buffer at the
+  pin removed the top's part of that error.
+
+The tree stage's downsizing kept 430 size steps (14.35 um2 as it counted them), but it read slack
+right after each resize, on nets whose wire estimates the resize had dropped. The stage's own
+report, on a full estimate, read setup at -61.9 ps (``u_tile4/rst``, ``port_data``), the global
+route stage found 135 slew violations and added 137 buffers (24 and 37 in release-1.3-b), and its
+setup repair took the paths back to -1.6 ps before detailed routing. Commit 12b73b0 resizes in
+batches with a full estimate after each, and adds a slew pass to the closing stage that swaps the
+driver of every pin over its limit on the stage's own extraction to SLVT. On this run's final top
+that pass swapped the two INVx1 and left no pin over.
+
+Trial top at commit 12b73b0 (run trial-top-1.3-d)
+-------------------------------------------------
+
+The top was built again at commit 12b73b0 on a copy of run release-1.3-c's build folder, with
+``FLOW_THREADS=12``: make redid the tile's tree and closing stages, which came out equal by MD5 to
+release-1.3-c's so that nothing after them ran, and the top from its tree stage on. The sign-off
+command then ran on the top (without ``--record``) beside release-1.3-c's tile run, and the
+project's own checks on both levels.
+
+* The tree stage's downsizing kept 767 size steps in four passes, 9.61 um2, and the stage ended
+  at +1.1 ps of setup on its own estimate (-61.9 ps in release-1.3-c). Global routing found 66
+  slew violations and added 75 buffers (135 and 137 in release-1.3-c), and ended at 3,033.21 um2
+  with +3.9 ps of setup.
+* The closing stage's slew pass swapped the two INVx1 to SLVT (three pins over their limit on its
+  own extraction), and its hold pass put 12 delay cells on 12 pins.
+* Sign-off: 28 checks passed, ``electrical`` among them; ``goals`` failed on the cell area alone,
+  3,034.08 um2 against 3,034 (the power 77.29 mW), and ``record`` failed as it must without
+  ``--record``, since the area and power differ from release 1.2's recorded figures. Setup
+  +17.5 ps, hold +5.6 ps, clock slew at TT 35.3 ps.
+* The 12 delay cells of the closing stage (0.87 um2) took the area over the goal by 0.08 um2: 5%
+  below release 1.2's 3,193.73 um2 is 3,034.04 um2.
+
+What failed in runs release-1.3-a and -b
+========================================
 
 The project's own checks ran on release-1.3-a's tile and release-1.3-b's top. Flat timing passed
 (setup +3.1 ps at SS, hold +5.4 ps at FF), as did the IR sum, the SLVT share (0.90% in the tile,
 0% at the top), the scan shift through all 54 chains, the netlist bench, the four-state check and
 the self-tests. The view check failed. The tile's views held within -1.3 and +2.2 ps, but the top's
 hold at five ``scan_out`` pins at SS in shift mode came out +3.02 to +3.38 ps optimistic, against
-the bound of 3 ps, where release 1.2 read +2.9 ps at its worst. That is the error traced above,
-whose fix is not yet built.
+the bound of 3 ps, where release 1.2 read +2.9 ps at its worst. That is the error traced above;
+its fix, the clock buffer at the pin, was first built in run release-1.3-c.
 
 The goals of the tile's power and the top's area and power were missed. This was the first of
-the attempts on them. Each stands in ``signoff/pending`` with its figure and cause, as does the
-view check's miss.
+the attempts on them. Each was listed in ``signoff/pending`` with its figure and cause, as was the
+view check's miss, until the build of run release-1.3-c, which met all but the top's area.
 
 ``make signoff`` was not run as one target. Commit c2c4acb changed an input of the tile's
 placement after the tile had been built, so make would have built the tile again, and the top's
 stages from its placement on were run by hand with the stage scripts and the environment of the
 make recipes, as were the sign-off runs and ``make own-checks``. The tile was not rebuilt with
 c2c4acb's stitch, which removes the buffers that the first stitch frees through the resizer
-rather than in the database alone. No release was made from this build, and the committed layout
-pictures are still release 1.2's.
+rather than in the database alone. No release was made from this build.

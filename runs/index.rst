@@ -732,9 +732,60 @@ router's count. A dash means the stage was not reached.
      - 0
      - 3,151 (logic)
      - ``area-power-1.3.rst`` (FAIL on goals: area 3,151.25 um2, power 81.00 mW; flat timing passes, +3.1 ps setup at SS; view check fails at five scan_out pins, +3.02 to +3.38 ps)
+   * - leaf-bound-1.3
+     - both
+     - leaf clock buffers and repair buffers swapped on the routed databases of release-1.3-a and -b, timing aside, power at TT on the workload
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``area-power-1.3.rst`` (BUFx6f leaves: tile 3.77 to 3.63 mW, top's own 10.6 to 9.76 mW; every repair buffer at its smallest: 66.9 and 73.4 um2)
+   * - tile-leaves-1.3
+     - rcu_tile
+     - tree stage with leaves sized to their load and no dummy loads (stages equal by MD5 to release-1.3's)
+     - +7.0
+     - 0
+     - +7.7
+     - \-
+     - \-
+     - \-
+     - ``area-power-1.3.rst`` (300 leaves: 287 BUFx4f, 13 BUFx6f; power estimate 3.82 to 3.58 mW; 308 hold buffers)
+   * - trial-top-1.3
+     - rcu_top
+     - release-1.3-b's placement on release-1.3-a's tile views, tree and global route with this release's flow, three threads
+     - -17.6
+     - -17.6
+     - +10.0
+     - 0
+     - \-
+     - 3,038.8 (logic)
+     - ``area-power-1.3.rst`` (288 HB4xp67 at the tree stage; 421 buffers sized down, 14.1 um2; HB4xp67 at global route failed legalizing; SRAM clocks two levels up and keep_resize_below_overflow 0 not kept)
+   * - release-1.3-c
+     - both
+     - ``make signoff`` from a fresh clone at 8863467, empty build folder, 12 threads
+     - +5.2 tile, +15.3 top
+     - 0
+     - +6.1 tile, +5.0 top
+     - 0
+     - 0
+     - 3,193.8 tile, 3,035.5 top (logic)
+     - ``area-power-1.3.rst`` (tile SIGNOFF PASS, 3.525 mW; top FAIL on electrical, three pins over their slew limit at SS, and goals, cell area 3,035.5 against 3,034; top power 77.29 mW; every project check passing, the view check with scan_out at +2.08 ps)
+   * - trial-top-1.3-d
+     - rcu_top
+     - top from its tree stage at 12b73b0 on a copy of release-1.3-c's build, 12 threads, sign-off without ``--record``
+     - +17.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3,034.1 (logic)
+     - ``area-power-1.3.rst`` (electrical passes; goals fail on cell area, 3,034.08 against 3,034; record fails without ``--record``)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and
 ``rcu_top_routed.png`` the routed top of release 1.2 (run release-1.2), ``rcu_top_port_strips.png``
 its northwest corner, both from the flow's image step, scaled down. ``rcu_tile_routed_release-1.3-a.png`` and
-``rcu_top_routed_release-1.3-b.png`` are the routed tile and top of those runs, from the same step.
+``rcu_top_routed_release-1.3-b.png`` are the routed tile and top of those runs, from the same step, and
+``rcu_tile_routed_release-1.3-c.png`` and ``rcu_top_routed_release-1.3-c.png`` those of run release-1.3-c.

@@ -37,29 +37,35 @@ commit still held. The mutants that survive the benches are argued in doc/design
 Main is ahead of release 1.2 with the work toward release 1.3, which recovers area and power with
 the RTL, the testbench and every locked limit unchanged (runs/area-power-1.3.rst). The scan chains
 are stitched again in clock order once the tree stands, hold repair keeps the margins derived in
-doc/plan.rst (Repair margins), and the closing stage swaps cells and flops with setup slack to
-spare to RVT. The goals of release 1.3, 5% below release 1.2 in cell area and power at each level,
-are in the levels' sign-off configurations. In runs release-1.3-a and release-1.3-b (commit b0b192b
-for the tile, c2c4acb and 01177de for the top) the tile's hold buffers fell from 2,914 to 346 and
-its cell area met its goal (3,259.1 um2), while its power (3.771 mW, goal 3.661) and the top's
-area (3,151.2 um2, goal 3,034) and power (81.00 mW, goal 79.77) did not. The three misses are
-listed in `signoff/pending`, so the sign-off command reports them as open. The project's view
-check failed on that build at five of the top's `scan_out` pins (below); it is listed there too,
-and it still fails `make signoff`. No release has been made from main since 1.2.
+doc/plan.rst (Repair margins), each clock tree's leaf buffers are sized to their load without the
+tree builder's dummy loads, the top's first clock buffer stands at its clock pin, the top's
+tree-stage hold repair may use the kit's delay cells, the top sizes down repair buffers with setup
+slack to spare, and the closing stage swaps cells and flops with setup slack to RVT and mends slew
+on extracted wires. The goals of release 1.3, 5% below release 1.2 in cell area and power at each
+level, are in the levels' sign-off configurations.
+
+The first clean build for 1.3 (run release-1.3-c, commit 8863467) did not make the release. The
+tile signed off (3,193.8 um2, 3.525 mW) and the top's power met its goal (77.29 mW), but the top
+failed on three pins over their slew limit at SS and on its cell area, 3,035.5 um2 against 3,034.
+Every project check passed on it, the view check at every pin included. Commit 12b73b0 changes the
+two causes (runs/area-power-1.3.rst, Run release-1.3-c). A trial top at that commit, built from its
+tree stage on a copy of that build (run trial-top-1.3-d), passed every sign-off check of the top
+but the cell area, 3,034.08 um2 against 3,034, which after three attempts stands in
+`signoff/pending`. No clean build has run at 12b73b0, and no release has been made from main
+since 1.2.
 
 What stays open, with its figure and cause in the records named:
 
 - The clock roots' rule is relaxed to the kit's spacing on M1 to M3 in the closing stage, because
   the router reads back its own tapered pin access without the taper. That cause was read in the
   router's source and not reproduced by itself (runs/release-1.2.rst).
-- The top's view of `scan_out` holds 2.9 ps optimistic at SS in shift mode in run release-1.2,
-  against the bound of 3 ps, and 3.02 to 3.38 ps at five pins in run release-1.3-b, outside it. Of
-  release 1.2's 2.9 ps, 1.05 ps is the tile's own view of the chain's output, which the top's view
-  is written on, and 1.85 ps the top's. The top's part was traced to the clock port's unbuffered
-  net, whose wire the view counts both in its arc and in its clock pin's capacitance; the buffer
-  at the pin that would remove it is not yet built (runs/area-power-1.3.rst).
-- The leaf clock buffer move counts the tree builder's dummy loads among a leaf's sinks, so one
-  moved leaf stands half way between its registers and its dummy load (runs/release-1.2.rst).
+- The top's cell area misses its goal after three attempts (the derived margins and
+  clock-ordered chains; sized clock leaves without dummy loads; delay cells and sized-down
+  buffers): 3,035.48 um2 in run release-1.3-c and 3,034.08 um2 in run trial-top-1.3-d, against
+  3,034 (runs/area-power-1.3.rst).
+- The top's slew at two north output buffers (350.6 and 344.9 ps at SS against 320) failed
+  sign-off in run release-1.3-c. The closing stage's slew pass mended it in run trial-top-1.3-d,
+  which is not a clean build.
 - `crossings` lists the paths from `scan_in` to the tiles' chain heads in functional mode as
   listed, not verified.
 - The SRAMs are abstract models, so power and IR near them are estimates, and no dynamic IR,
