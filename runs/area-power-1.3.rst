@@ -617,6 +617,11 @@ project's own checks on both levels.
   +17.5 ps, hold +5.6 ps, clock slew at TT 35.3 ps.
 * The 12 delay cells of the closing stage (0.87 um2) took the area over the goal by 0.08 um2: 5%
   below release 1.2's 3,193.73 um2 is 3,034.04 um2.
+* The project's own checks all passed on both levels: flat timing (setup +2.2 ps at SS, hold
+  +6.1 ps at FF; insertion 461.4 ps and skew 69.8 ps at SS; the 619 engine port registers at 400.5
+  to 437.5 ps at SS), the IR sum, the SLVT share (0.78% and 0.13%), scan shift through 54 chains,
+  the netlist bench, four-state, the self-tests, and the view check (tile -2.08 to +2.89 ps, top
+  -1.30 to +2.70 ps, the top's worst at ``scan_out``).
 
 What failed in runs release-1.3-a and -b
 ========================================

@@ -781,7 +781,7 @@ router's count. A dash means the stage was not reached.
      - 0
      - 0
      - 3,034.1 (logic)
-     - ``area-power-1.3.rst`` (electrical passes; goals fail on cell area, 3,034.08 against 3,034; record fails without ``--record``)
+     - ``area-power-1.3.rst`` (electrical passes; goals fail on cell area, 3,034.08 against 3,034; record fails without ``--record``; every project check passing)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and

@@ -51,7 +51,7 @@ Every project check passed on it, the view check at every pin included. Commit 1
 two causes (runs/area-power-1.3.rst, Run release-1.3-c). A trial top at that commit, built from its
 tree stage on a copy of that build (run trial-top-1.3-d), passed every sign-off check of the top
 but the cell area, 3,034.08 um2 against 3,034, which after three attempts stands in
-`signoff/pending`. No clean build has run at 12b73b0, and no release has been made from main
+`signoff/pending`, and every project check passed on it. No clean build has run at 12b73b0, and no release has been made from main
 since 1.2.
 
 What stays open, with its figure and cause in the records named:
