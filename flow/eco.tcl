@@ -23,31 +23,36 @@ report_tns -max >> $report.before.txt
 set db [ord::get_db]
 set swapped {}
 
+# flavour swap of the cell that drives an output pin, unless its master matches skip or is not of
+# flavour from; returns 1 for a swap, else 0
+proc swap_driver {pin from to skip} {
+  global db swapped
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp $skip $master] || ![regexp "_ASAP7_75t_$from\$" $master]} {
+    return 0
+  }
+  set twin [regsub "_ASAP7_75t_$from\$" $master _ASAP7_75t_$to]
+  if {[$db findMaster $twin] eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster [$db findMaster $twin]
+  lappend swapped [list [$inst getName] $master $twin]
+  return 1
+}
+
 # flavour swap of the logic cells on the given paths; returns the count
 proc swap_on_paths {ends from to} {
-  global db swapped
   set moved 0
   foreach end $ends {
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
+      if {[get_property $pin direction] eq "output"} {
+        incr moved [swap_driver $pin $from $to {^(SDF|DFF|ICG|TIE)}]
       }
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ICG|TIE)} $master] || ![regexp "_ASAP7_75t_$from\$" $master]} {
-        continue
-      }
-      set twin [regsub "_ASAP7_75t_$from\$" $master _ASAP7_75t_$to]
-      if {[$db findMaster $twin] eq "NULL"} {
-        continue
-      }
-      $inst swapMaster [$db findMaster $twin]
-      lappend swapped [list [$inst getName] $master $twin]
-      incr moved
     }
   }
   return $moved
@@ -213,21 +218,7 @@ for {set pass 0} {1} {incr pass} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set inst [sta::sta_to_db_inst [$driver instance]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {![regexp {_ASAP7_75t_[LR]$} $master] || [regexp {^(ICG|TIE)} $master]} {
-        continue
-      }
-      set twin [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
-      if {[$db findMaster $twin] eq "NULL"} {
-        continue
-      }
-      $inst swapMaster [$db findMaster $twin]
-      lappend swapped [list [$inst getName] $master $twin]
-      incr moved
+      incr moved [swap_driver $driver {[LR]} SL {^(ICG|TIE)}]
     }
   }
   puts "eco slew pass $pass: [llength $pins] pins over their limit, $moved drivers to SLVT"
