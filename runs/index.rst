@@ -788,4 +788,5 @@ the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is th
 ``rcu_top_routed.png`` the routed top of release 1.2 (run release-1.2), ``rcu_top_port_strips.png``
 its northwest corner, both from the flow's image step, scaled down. ``rcu_tile_routed_release-1.3-a.png`` and
 ``rcu_top_routed_release-1.3-b.png`` are the routed tile and top of those runs, from the same step, and
-``rcu_tile_routed_release-1.3-c.png`` and ``rcu_top_routed_release-1.3-c.png`` those of run release-1.3-c.
+``rcu_tile_routed_release-1.3-c.png`` and ``rcu_top_routed_release-1.3-c.png`` those of run release-1.3-c, and
+``rcu_top_routed_trial-top-1.3-d.png`` the top of run trial-top-1.3-d.

@@ -107,6 +107,21 @@ d2de41f. Run names are rows of runs/index.rst. The tile's figures equal those of
 | Power at TT, workload run | not specified | tile 3.85 mW; top 81.9 mW (SRAMs 39.9, tiles 30.8) | release-1.2 (power) |
 | Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.8 to +1.9 ps; top -2.6 to +2.9 ps; no pin check outside | release-1.2 (make view-vs-flat) |
 
+The goals of release 1.3 (5% below release 1.2, the project's own goals in `signoff/rcu_tile.toml`
+and `signoff/rcu_top.toml`) are not yet part of a release. Their latest figures come from run
+release-1.3-c (a clean `make signoff` at commit 8863467) and run trial-top-1.3-d (the top rebuilt
+from its tree stage at commit 12b73b0, not a clean build); runs/area-power-1.3.rst has both.
+
+| Goal (release 1.3) | Bound | Measured | Source | State |
+|---|---|---|---|---|
+| Tile cell area | at most 3,273 um2 | 3,193.78 um2 | release-1.3-c (8863467) | met |
+| Tile power at TT, workload | at most 3.661 mW | 3.525 mW | release-1.3-c (8863467) | met |
+| Tile hold buffers | at most 1,457 | 323 | release-1.3-c (8863467), scripts/hold_buffers.tcl | met |
+| Top cell area | at most 3,034 um2 | 3,035.48 um2; 3,034.08 um2 | release-1.3-c (8863467); trial-top-1.3-d (12b73b0) | open, in `signoff/pending` after three attempts |
+| Top power at TT, workload | at most 79.77 mW | 77.29 mW | release-1.3-c (8863467); 77.29 mW in trial-top-1.3-d | met |
+| Top slew at SS | Liberty limits | 3 pins over (350.6 ps against 320) | release-1.3-c (8863467) | mended in trial-top-1.3-d (12b73b0), no clean build yet |
+| Top's view of `scan_out` | at most 3 ps optimistic | +2.08 ps; +2.70 ps | release-1.3-c (8863467); trial-top-1.3-d (12b73b0) | met |
+
 ## Releases
 
 Each release is one `make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12` from a fresh clone with an
