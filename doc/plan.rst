@@ -731,6 +731,14 @@ output slew stays within 80 ps (the tiles' input limit of 100 ps less the 20% ma
 it resized 421 of 1,345 such cells, 14.1 um2 (flow/downsize.tcl). Both run on placement
 estimates, and the global-route stage's repairs follow.
 
+The closing stage's delay cell at both levels is HB1xp67 in RVT, the narrowest of the kit's delay
+cells (four sites, 0.058 um2): in the kit's Liberty at 1.44 fF and 20 ps of input slew it gives
+20.4 ps rising at FF, where a BUFx2 in RVT (0.073 um2) gives 17.1 ps. The stage counts each at the
+8 ps of hold that it counted a BUFx2 at, and at 40 ps of setup at SS, a BUFx2's 22 ps plus the two
+cells' difference at SS, which reaches 18 ps at 2.88 fF. It places the cells beside the pin that
+they serve, where the wider HB2xp67 to HB4xp67 could meet the legalizing failure of the global-route
+stage beside the SRAM inputs.
+
 Timing views
 ============
 

@@ -48,9 +48,16 @@ report_worst_slack -max >> $report.before.txt
 if {![info exists eco_hold_target]} {
   set eco_hold_target 3.0
 }
-set eco_delay_cell BUFx2_ASAP7_75t_R
+# The delay cell is the kit's HB1xp67 in RVT, the smallest of its delay cells (four sites): in the
+# kit's Liberty at 1.44 fF and 20 ps of input slew it gives 20.4 ps rising at FF where BUFx2 in RVT
+# gives 17.1, for 0.0583 um2 against 0.0729. Each cell is counted at the hold gain that BUFx2 was
+# counted at, 8 ps at FF, which HB1xp67 exceeds at every load of the tables. Its cost to setup at SS
+# is BUFx2's 22 ps plus the two cells' difference there, up to 18 ps at 2.88 fF (53.1 against
+# 35.2 ps rising). The wider HB2xp67 to HB4xp67 are left out here, where a cell is placed beside a
+# pin that may stand next to an SRAM's input (the global-route stage's DPL-0036 with HB4xp67).
+set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_delay_fast 8.0
-set eco_delay_slow 22.0
+set eco_delay_slow 40.0
 set eco_setup_keep 10.0
 set eco_sibling_margin 10.0
 set repairs {}
