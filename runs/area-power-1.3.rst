@@ -623,6 +623,39 @@ project's own checks on both levels.
   the netlist bench, four-state, the self-tests, and the view check (tile -2.08 to +2.89 ps, top
   -1.30 to +2.70 ps, the top's worst at ``scan_out``).
 
+Fourth attempt: the closing stage's delay cell (run trial-top-1.3-e)
+--------------------------------------------------------------------
+
+Run trial-top-1.3-d left the top 0.08 um2 over its area goal after the closing stage's 12 delay
+cells, each a BUFx2 in RVT (0.0729 um2). The kit's narrowest delay cell, HB1xp67 in RVT, takes four
+sites (0.0583 um2) against the BUFx2's five, and its Liberty gives more delay at FF at every load
+of its table: 20.4 ps rising at 1.44 fF and 20 ps of input slew, where the BUFx2 gives 17.1 ps.
+Commit 3c4a06f makes it the closing stage's delay cell at both levels, counted at the BUFx2's 8 ps
+of hold a cell and at 40 ps of setup at SS (the BUFx2's 22 ps plus the cells' difference at SS, up
+to 18 ps at 2.88 fF). The wider HB2xp67 to HB4xp67 were not taken, since the stage places each cell
+at the pin that it serves and HB4xp67 had failed legalizing beside the SRAM inputs (above).
+
+The top's closing stage and everything after it ran again at commit 3c4a06f's flow on a copy of
+run trial-top-1.3-d's build folder, with ``FLOW_THREADS=12`` (run trial-top-1.3-e); the clone still
+held the pending row of the top's area. make redid the tile's closing stage too, since its scripts
+had changed, and the tile's closing stage placed no delay cell, so its database and everything
+after it stayed as they were.
+
+* The closing stage made the same choices as in run trial-top-1.3-d: 28 cells to SLVT for setup,
+  13 to RVT for hold, 4,430 to RVT for power, 2 slew drivers to SLVT, and 12 delay cells on the same
+  12 pins, now HB1xp67. Its route ran into DRT-1231 once at the same pin and then ended with 0
+  markers.
+* The top's cell area after the stage is 3,033.91 um2 against 3,034.08 before (summed over the
+  database's cells without fill and taps, the sum that gave 3,034.08 in run trial-top-1.3-d).
+* The sign-off command (``-j 3``, without ``--record``): 28 checks passed; ``goals`` failed only
+  because nothing failed under the pending row of the cell area, which it asks to remove, with the
+  cell area at 3,033.9 um2 and the power at 77.285 mW; ``record`` failed as it must without
+  ``--record``. Setup +18.2 ps at SS, hold +5.5 ps.
+* The project's own checks were not run on this trial; the release build runs them.
+
+The pending row of the top's area was removed at commit 3c4a06f, and the release build started
+from that commit.
+
 What failed in runs release-1.3-a and -b
 ========================================
 

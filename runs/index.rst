@@ -782,6 +782,16 @@ router's count. A dash means the stage was not reached.
      - 0
      - 3,034.1 (logic)
      - ``area-power-1.3.rst`` (electrical passes; goals fail on cell area, 3,034.08 against 3,034; record fails without ``--record``; every project check passing)
+   * - trial-top-1.3-e
+     - rcu_top
+     - top from its closing stage at 3c4a06f on a copy of trial-top-1.3-d's build, 12 threads, sign-off without ``--record``
+     - +18.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 3,033.9 (logic)
+     - ``area-power-1.3.rst`` (HB1xp67 as the closing stage's delay cell; the cell area meets its goal, and goals fails only on the pending row that then had nothing under it; record fails without ``--record``; project checks not run)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and
