@@ -792,11 +792,22 @@ router's count. A dash means the stage was not reached.
      - 0
      - 3,033.9 (logic)
      - ``area-power-1.3.rst`` (HB1xp67 as the closing stage's delay cell; the cell area meets its goal, and goals fails only on the pending row that then had nothing under it; record fails without ``--record``; project checks not run)
+   * - release-1.3
+     - both
+     - ``make signoff`` from a fresh clone at 3c4a06f, empty build folder, 12 threads; ``--release`` at f710b8b
+     - +5.2 tile, +18.2 top
+     - 0
+     - +6.1 tile, +5.5 top
+     - 0
+     - 0
+     - 3,193.8 tile, 3,033.9 top (logic)
+     - ``release-1.3.rst`` (SIGNOFF PASS at both levels, also with ``--release``; every project check passing; tile 3.525 mW, top 77.29 mW; every goal of release 1.3 met)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
-the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile, and
-``rcu_top_routed.png`` the routed top of release 1.2 (run release-1.2), ``rcu_top_port_strips.png``
-its northwest corner, both from the flow's image step, scaled down. ``rcu_tile_routed_release-1.3-a.png`` and
+the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile of release 1.3, and
+``rcu_top_routed.png`` the routed top of release 1.3 (run release-1.3), both from the flow's image
+step, scaled down; ``rcu_top_port_strips.png`` is the northwest corner of release 1.2's routed top
+(run release-1.2). ``rcu_tile_routed_release-1.3-a.png`` and
 ``rcu_top_routed_release-1.3-b.png`` are the routed tile and top of those runs, from the same step, and
 ``rcu_tile_routed_release-1.3-c.png`` and ``rcu_top_routed_release-1.3-c.png`` those of run release-1.3-c, and
 ``rcu_top_routed_trial-top-1.3-d.png`` the top of run trial-top-1.3-d.

@@ -17,55 +17,33 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Run re
 
 ## Status
 
-Release 1.2 is the signed-off release (runs/release-1.2.rst); releases 1.0 and 1.1 stay as they
-were released (runs/release-1.0.rst, runs/release-1.1.rst).
+Release 1.3 is the signed-off release (runs/release-1.3.rst); releases 1.0 to 1.2 stay as they
+were released (runs/release-1.0.rst to runs/release-1.2.rst).
 
-Release 1.2 puts a buffer at every signal pin of the top, in two strips of rows inside its north
-and west margins (doc/plan.rst, Floorplan), so that each port meets one cell next to it and the
-long nets across the north tile row lie inside the top. The top's timing views meet the fixed
-bound of doc/plan.rst (Timing views) at every pin, corner and mode, as the tile's do. The synthesis
-netlists no longer carry the checkout path, the closing stage keeps the clock roots' non-default
-rule from M4 up, and a leaf clock buffer of the top that stands far from its sinks is moved to
-their centre. Its build (run release-1.2, commit 43087d5) passed the sign-off command at both
-levels, also with `--release`, and every project check, so `make signoff` exited 0. Two clean
-builds before it did not make the release: run release-1.2-a failed the top's clock slew at TT at
-two leaves of a gated clock that stood far from their registers, and run release-1.2-b, whose
-layouts the release build repeats by MD5, failed only on the pending row of that slew, which its
-commit still held. The mutants that survive the benches are argued in doc/design_review.rst
-(rows M1 to M4).
-
-Main is ahead of release 1.2 with the work toward release 1.3, which recovers area and power with
-the RTL, the testbench and every locked limit unchanged (runs/area-power-1.3.rst). The scan chains
-are stitched again in clock order once the tree stands, hold repair keeps the margins derived in
-doc/plan.rst (Repair margins), each clock tree's leaf buffers are sized to their load without the
-tree builder's dummy loads, the top's first clock buffer stands at its clock pin, the top's
-tree-stage hold repair may use the kit's delay cells, the top sizes down repair buffers with setup
-slack to spare, and the closing stage swaps cells and flops with setup slack to RVT and mends slew
-on extracted wires. The goals of release 1.3, 5% below release 1.2 in cell area and power at each
-level, are in the levels' sign-off configurations.
-
-The first clean build for 1.3 (run release-1.3-c, commit 8863467) did not make the release. The
-tile signed off (3,193.8 um2, 3.525 mW) and the top's power met its goal (77.29 mW), but the top
-failed on three pins over their slew limit at SS and on its cell area, 3,035.5 um2 against 3,034.
-Every project check passed on it, the view check at every pin included. Commit 12b73b0 changes the
-two causes (runs/area-power-1.3.rst, Run release-1.3-c). A trial top at that commit, built from its
-tree stage on a copy of that build (run trial-top-1.3-d), passed every sign-off check of the top
-but the cell area, 3,034.08 um2 against 3,034, which after three attempts stands in
-`signoff/pending`, and every project check passed on it. No clean build has run at 12b73b0, and no release has been made from main
-since 1.2.
+Release 1.3 recovers area and power against release 1.2 with the RTL, the testbench and every
+locked limit unchanged (runs/area-power-1.3.rst). The scan chains are stitched again in clock order
+once the tree stands, hold repair keeps the margins derived in doc/plan.rst (Repair margins), each
+clock tree's leaf buffers are sized to their load without the tree builder's dummy loads, the top's
+first clock buffer stands at its clock pin, the top's tree-stage hold repair uses the kit's delay
+cells, the top sizes down repair buffers with setup slack to spare, and the closing stage swaps
+cells and flops with setup slack to RVT, mends slew on extracted wires and places HB1xp67 delay
+cells. Its build (run release-1.3, commit 3c4a06f) passed the sign-off command at both levels, also
+with `--release`, and every project check, so `make signoff` exited 0. Every goal of the release
+is met: the tile's cell area (3,193.78 um2, -7.3%), power (3.525 mW, -8.5%) and hold buffers (323,
+from 2,914), and the top's cell area (3,033.91 um2 against 3,034) and power (77.29 mW against
+79.77). One clean build before it, run release-1.3-c, did not make the release: it failed the top
+on three pins over their slew limit and on its cell area, and two trial tops then tried the fixes.
+The mutants that survive the benches are argued in doc/design_review.rst (rows M1 to M4).
 
 What stays open, with its figure and cause in the records named:
 
 - The clock roots' rule is relaxed to the kit's spacing on M1 to M3 in the closing stage, because
   the router reads back its own tapered pin access without the taper. That cause was read in the
   router's source and not reproduced by itself (runs/release-1.2.rst).
-- The top's cell area misses its goal after three attempts (the derived margins and
-  clock-ordered chains; sized clock leaves without dummy loads; delay cells and sized-down
-  buffers): 3,035.48 um2 in run release-1.3-c and 3,034.08 um2 in run trial-top-1.3-d, against
-  3,034 (runs/area-power-1.3.rst).
-- The top's slew at two north output buffers (350.6 and 344.9 ps at SS against 320) failed
-  sign-off in run release-1.3-c. The closing stage's slew pass mended it in run trial-top-1.3-d,
-  which is not a clean build.
+- The top's slew at two north output buffers, over its limit in run release-1.3-c, is mended in the
+  closing stage by swapping their drivers to SLVT, below its cause: repair judged those nets inside
+  its margin on estimated wires, and why extraction reads them so much longer was not traced
+  (runs/area-power-1.3.rst).
 - `crossings` lists the paths from `scan_in` to the tiles' chain heads in functional mode as
   listed, not verified.
 - The SRAMs are abstract models, so power and IR near them are estimates, and no dynamic IR,
@@ -76,51 +54,49 @@ its reason from the flat timing report: one hold register per tile (commit 3e155
 
 ## Targets and measured results
 
-The figures are those of release 1.2, the last signed-off release: the `make signoff` run at
-commit 43087d5 with `FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder in a fresh
-clone (run release-1.2, runs/release-1.2.rst), and the `--release` runs on that build at commit
-d2de41f. Run names are rows of runs/index.rst. The tile's figures equal those of releases 1.0 and
-1.1.
+The figures are those of release 1.3, the last signed-off release: the `make signoff` run at
+commit 3c4a06f with `FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder in a fresh
+clone (run release-1.3, runs/release-1.3.rst), and the `--release` runs on that build at commit
+f710b8b. Run names are rows of runs/index.rst; the figures of earlier releases are in their
+records.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 32 products per term per cycle | 32.0 | release-1.2 (bench on RTL), scripts/netlist_bench.sh on the routed netlists |
-| Mismatch latency, no contention | at most 16 cycles | 10, with and without holds | release-1.2 (bench), scripts/netlist_bench.sh on the routed netlists |
-| Hold response | 1 cycle | 1 | release-1.2 (bench), scripts/netlist_bench.sh on the routed netlists |
-| Setup at SS, 943 ps, OCV 5%, 28 ps | slack >= 0 | tile +7.7 ps; top +7.2 ps; flat +6.7 ps | release-1.2 (sign-off, flat timing) |
-| Hold at SS, TT and FF | slack >= 0 | tile +7.3 ps; top +5.8 ps; flat +6.5 ps (func and shift, FF) | release-1.2 (sign-off, flat timing) |
-| Insertion from the corner pin | at most 600 ps | 483.1 ps at SS, 371.4 ps at TT, 308.5 ps at FF | release-1.2 (flat timing) |
-| Skew, flat | at most 100 ps | 61.8 ps at SS, 51.1 ps at TT, 46.7 ps at FF | release-1.2 (flat timing) |
-| Engine port registers | target 444/342/284 ps +- 50 ps | 421.4 to 461.0 ps at SS, 320.5 to 357.3 ps at TT, 262.2 to 299.6 ps at FF | release-1.2 (flat timing), target in doc/integration.rst |
-| Clock slew at TT | at most 60 ps | tile 27.9 ps; top 31.9 ps | release-1.2 (sign-off) |
-| SLVT share | at most 35% | tile 1.53%, top 0.00% | release-1.2 (make slvt-final) |
-| Tile utilization | 58% | 58% at the floorplan, 65.4% placed with the tree and repair | floorplan check, release-1.2 (sign-off) |
-| Die area (outline goals) | tile 5,690 um2, top 79,300 um2 | tile 5,626.7 um2; top 78,545 um2 | release-1.2 (goals) |
-| Channels between tiles | at most 12 um | 6.46 and 6.50 um | release-1.2 (make rcu_top-check) |
-| Outline aspect | about 1.3 | 319.68 x 245.70 um, 1.301 | release-1.2 (make rcu_top-check) |
-| Port buffers | one at each signal pin of the top, within 5 um | 753, the farthest 1.31 um from its pin; no other cell in the strips | release-1.2 (make rcu_top-check and rcu_top-final-check) |
-| Scan chains | at most 700 flops | tile 6 x 508/509; top 5 x 629/630 (clk) and 1 x 85 (apb_pclk); all 54 shift through the routed netlists | release-1.2 (scan), scripts/scan_shift.sh |
-| Static IR drop | 3% per rail (0.3% tile, 2.7% top) | tile 0.213% / 0.198%; top 1.363% / 1.528%; sum 1.576% / 1.725% | release-1.2 (ir), scripts/ir_sum.py |
-| Coverage | 90% lines and branches | top 99.6% of lines, 99.3% of branches; tile 100% and 100% | release-1.2 (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | release-1.2 (mutants, `--release`) |
-| Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (24,903 placed); top 17,338 (24,306 placed) | release-1.2 (size) |
-| Power at TT, workload run | not specified | tile 3.85 mW; top 81.9 mW (SRAMs 39.9, tiles 30.8) | release-1.2 (power) |
-| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.8 to +1.9 ps; top -2.6 to +2.9 ps; no pin check outside | release-1.2 (make view-vs-flat) |
+| Throughput | 32 products per term per cycle | 32.0 | release-1.3 (bench on RTL), scripts/netlist_bench.sh on the routed netlists |
+| Mismatch latency, no contention | at most 16 cycles | 10, with and without holds | release-1.3 (bench), scripts/netlist_bench.sh on the routed netlists |
+| Hold response | 1 cycle | 1 | release-1.3 (bench), scripts/netlist_bench.sh on the routed netlists |
+| Setup at SS, 943 ps, OCV 5%, 28 ps | slack >= 0 | tile +5.2 ps; top +18.2 ps; flat +5.2 ps | release-1.3 (sign-off, flat timing) |
+| Hold at SS, TT and FF | slack >= 0 | tile +6.1 ps; top +5.5 ps; flat +6.1 ps (func and shift, FF) | release-1.3 (sign-off, flat timing) |
+| Insertion from the corner pin | at most 600 ps | 461.4 ps at SS, 354.0 ps at TT, 292.2 ps at FF | release-1.3 (flat timing) |
+| Skew, flat | at most 100 ps | 69.8 ps at SS, 59.3 ps at TT, 52.9 ps at FF | release-1.3 (flat timing) |
+| Engine port registers | target 444/342/284 ps +- 50 ps | 400.6 to 437.4 ps at SS, 301.9 to 333.0 ps at TT, 244.8 to 275.2 ps at FF | release-1.3 (flat timing), target in doc/integration.rst |
+| Clock slew at TT | at most 60 ps | tile 38.3 ps; top 35.4 ps | release-1.3 (sign-off) |
+| SLVT share | at most 35% | tile 0.78%, top 0.13% | release-1.3 (make slvt-final) |
+| Tile utilization | 58% | 58% at the floorplan, 60.6% placed with the tree and repair | floorplan check, release-1.3 (sign-off) |
+| Die area (outline goals) | tile 5,690 um2, top 79,300 um2 | tile 5,626.7 um2; top 78,545 um2 | release-1.3 (goals) |
+| Channels between tiles | at most 12 um | 6.46 and 6.50 um | release-1.3 (make rcu_top-check) |
+| Outline aspect | about 1.3 | 319.68 x 245.70 um, 1.301 | release-1.3 (make rcu_top-check) |
+| Port buffers | one at each signal pin of the top, within 5 um | 753 on the placed top and 754 on the final top with the clk pin's first clock buffer, the farthest 1.31 um from its pin; no other cell in the strips | release-1.3 (make rcu_top-check and rcu_top-final-check) |
+| Scan chains | at most 700 flops | tile 6 x 508/509; top 5 x 629/630 (clk) and 1 x 85 (apb_pclk); all 54 shift through the routed netlists | release-1.3 (scan), scripts/scan_shift.sh |
+| Static IR drop | 3% per rail (0.3% tile, 2.7% top) | tile 0.210% / 0.195%; top 1.345% / 1.437%; sum 1.556% / 1.632% | release-1.3 (ir), scripts/ir_sum.py |
+| Coverage | 90% lines and branches | top 99.6% of lines, 99.3% of branches; tile 100% and 100% | release-1.3 (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | release-1.3 (mutants, `--release`) |
+| Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (22,115 placed); top 17,338 (22,647 placed) | release-1.3 (size) |
+| Power at TT, workload run | not specified | tile 3.52 mW; top 77.3 mW (SRAMs 39.9, tiles 28.2) | release-1.3 (power) |
+| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -2.1 to +2.9 ps; top -1.3 to +2.7 ps; no pin check outside | release-1.3 (make view-vs-flat) |
 
-The goals of release 1.3 (5% below release 1.2, the project's own goals in `signoff/rcu_tile.toml`
-and `signoff/rcu_top.toml`) are not yet part of a release. Their latest figures come from run
-release-1.3-c (a clean `make signoff` at commit 8863467) and run trial-top-1.3-d (the top rebuilt
-from its tree stage at commit 12b73b0, not a clean build); runs/area-power-1.3.rst has both.
+The goals of release 1.3, 5% below release 1.2, are the project's own goals in
+`signoff/rcu_tile.toml` and `signoff/rcu_top.toml`; the hold-buffer count is counted by
+scripts/hold_buffers.tcl on the routed database. All are met in run release-1.3 (commit 3c4a06f).
 
-| Goal (release 1.3) | Bound | Measured | Source | State |
+| Goal (release 1.3) | Bound | Release 1.2 | Release 1.3 | State |
 |---|---|---|---|---|
-| Tile cell area | at most 3,273 um2 | 3,193.78 um2 | release-1.3-c (8863467) | met |
-| Tile power at TT, workload | at most 3.661 mW | 3.525 mW | release-1.3-c (8863467) | met |
-| Tile hold buffers | at most 1,457 | 323 | release-1.3-c (8863467), scripts/hold_buffers.tcl | met |
-| Top cell area | at most 3,034 um2 | 3,035.48 um2; 3,034.08 um2 | release-1.3-c (8863467); trial-top-1.3-d (12b73b0) | open, in `signoff/pending` after three attempts |
-| Top power at TT, workload | at most 79.77 mW | 77.29 mW | release-1.3-c (8863467); 77.29 mW in trial-top-1.3-d | met |
-| Top slew at SS | Liberty limits | 3 pins over (350.6 ps against 320) | release-1.3-c (8863467) | mended in trial-top-1.3-d (12b73b0), no clean build yet |
-| Top's view of `scan_out` | at most 3 ps optimistic | +2.08 ps; +2.70 ps | release-1.3-c (8863467); trial-top-1.3-d (12b73b0) | met |
+| Tile cell area | at most 3,273 um2 | 3,445.97 um2 | 3,193.78 um2 | met |
+| Tile power at TT, workload | at most 3.661 mW | 3.854 mW | 3.525 mW | met |
+| Tile hold buffers | at most 1,457 | 2,914 | 323 | met |
+| Top cell area | at most 3,034 um2 | 3,193.73 um2 | 3,033.91 um2 | met |
+| Top power at TT, workload | at most 79.77 mW | 81.87 mW | 77.29 mW | met |
+| Top's view of `scan_out` | at most 3 ps optimistic | +2.9 ps | +2.70 ps | met |
 
 ## Releases
 
@@ -133,6 +109,7 @@ empty build folder, then `signoff run --release` at both levels and `make handof
 | 1.0 | 654ab7f (`--release` at d42e572) | Both levels signed off; views from `write_timing_model` | SIGNOFF PASS at both levels, every project check passing | runs/release-1.0.rst, runs/release-1.0-manifest.tsv |
 | 1.1 | 9a87709 (`--release` at 053614a) | Views written by `flow/view_liberty.tcl` and checked against flat timing at both levels; the top rebuilt on the tile's new views; the closing stage without the clock roots' non-default rule | SIGNOFF PASS at both levels, also with `--release`; every project check passing but the view check at the top's long input nets (listed in `signoff/pending`) | runs/release-1.1.rst, runs/release-1.1-manifest.tsv |
 | 1.2 | 43087d5 (`--release` at d2de41f) | Port buffers at the top's pins in two port strips; path-free synthesis netlists; the clock roots' rule kept from M4 up; far leaf clock buffers moved to their sinks' centre | SIGNOFF PASS at both levels, also with `--release`; every project check passing, the view check at every pin included | runs/release-1.2.rst, runs/release-1.2-manifest.tsv |
+| 1.3 | 3c4a06f (`--release` at f710b8b) | Area and power recovered: scan chains in clock order, derived repair margins, clock leaves sized to their load, the top's clock buffer at its pin, delay cells for hold, sized-down repair buffers, RVT swaps with setup slack and slew mending in the closing stage | SIGNOFF PASS at both levels, also with `--release`; every project check passing; every goal of the release met | runs/release-1.3.rst, runs/release-1.3-manifest.tsv |
 
 ## Build and test
 
