@@ -53,17 +53,21 @@ proc location {iterm} {
 }
 
 # hold buffers and the names around them
+# the cells that hold repair and the closing stage insert: BUFx2 and the kit's delay cells
 set hold_cell BUFx2_ASAP7_75t_R
+set hold_cells [list $hold_cell HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R]
 set holds {}
 set odd_masters {}
 array set names {}
+array set hold_masters {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[regexp {^(eco_)?hold_?[0-9]+$} $name]} {
     lappend holds $inst
     set is_hold($name) 1
-    if {$master ne $hold_cell} {
+    incr hold_masters($master)
+    if {$master ni $hold_cells} {
       lappend odd_masters "$name $master"
     }
   } elseif {$master eq $hold_cell || ([string match -nocase *hold* $name] && ![is_register $inst])} {
@@ -370,6 +374,9 @@ set channel [open $out/hold_buffers.summary.txt w]
 puts $channel "database\t$::env(BUILD_DIR)/$input_db"
 puts $channel "parasitics\t$spef"
 puts $channel "hold buffers\t[llength $holds]"
+foreach master [lsort [array names hold_masters]] {
+  puts $channel "hold buffers of cell $master\t$hold_masters($master)"
+}
 foreach entry $odd_masters {
   puts $channel "hold buffer of another cell\t$entry"
 }
