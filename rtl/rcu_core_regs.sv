@@ -215,11 +215,11 @@ module rcu_core_regs
     endcase
   end
 
+  // The response crosses to apb_pclk on the handshake and is taken there only after the acknowledge
+  // has been synchronized, so it has no reset: a core reset between the acknowledge and that capture
+  // must not change it. Only command_valid loads it.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      response_rdata <= '0;
-      response_error <= 1'b0;
-    end else if (command_valid) begin
+    if (command_valid) begin
       response_rdata <= command_write ? 32'd0 : read_value;
       response_error <= write_job && job_rejected;
     end
