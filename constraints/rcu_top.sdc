@@ -37,17 +37,64 @@ set_load 10 [all_outputs]
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_pclk]
 
+# engine offset
+# The engine's port registers sit at the target of each corner, so every engine-facing budget is
+# counted from the target wherever that is tighter than from the reference register. The timer takes
+# the reference's late arrival for input setup and output setup and its early arrival for input and
+# output hold, so each side is moved by its own difference. Where several corners share a session,
+# the tightest of them is kept. Before the tree the reference is the ideal edge and nothing moves.
+source [file join [file dirname [info script]] rcu_top.engine.tcl]
+set engine_shift {input_max 0 input_min 0 output_max 0 output_min 0}
+set reference_index [lsearch -exact $core_outside -reference_pin]
+if {$reference_index >= 0} {
+  set reference [lindex $core_outside [expr {$reference_index + 1}]]
+  set vertex [lindex [$reference vertices] 0]
+  set late [::clock_arrival::edges $vertex rise max]
+  set early [::clock_arrival::edges $vertex rise min]
+  set corners [lsort -unique [lmap key [dict keys $late] {lindex $key 1}]]
+  foreach corner $corners {
+    # a session with one unnamed corner takes its role from the run that loaded it
+    set role $corner
+    if {$role ni {slow typical fast}} {
+      if {[llength $corners] != 1} {
+        error "engine offset: corner $corner of $corners has no role"
+      } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+        set role $::env(SIGNOFF_ROLE)
+      } elseif {[info exists ::env(FLAT_CORNER)]} {
+        set role $::env(FLAT_CORNER)
+      } elseif {[info exists ::env(HANDOFF_PROCESS)]} {
+        set role [dict get {SS slow TT typical FF fast} $::env(HANDOFF_PROCESS)]
+      } else {
+        error "engine offset: no role for corner $corner"
+      }
+    }
+    set target [dict get $engine_port_insertion $role target]
+    set late_ps [sta::time_sta_ui [dict get $late [list clk $corner rise]]]
+    set early_ps [sta::time_sta_ui [dict get $early [list clk $corner rise]]]
+    dict set engine_shift input_max [expr {max([dict get $engine_shift input_max], $target - $late_ps)}]
+    dict set engine_shift input_min [expr {min([dict get $engine_shift input_min], $target - $early_ps)}]
+    dict set engine_shift output_max [expr {max([dict get $engine_shift output_max], $late_ps - $target)}]
+    dict set engine_shift output_min [expr {min([dict get $engine_shift output_min], $early_ps - $target)}]
+    puts [format "engine offset: %s (%s) reference %s early %.1f late %.1f target %d ps" $corner $role \
+      [sta::get_full_name $reference] $early_ps $late_ps $target]
+  }
+  if {![llength $corners]} {
+    error "engine offset: no clk arrival at [sta::get_full_name $reference]"
+  }
+}
+puts [format "engine offset: inputs +%.1f/%.1f ps, outputs +%.1f/%.1f ps (max/min)" {*}[dict values $engine_shift]]
+
 # operand taps and result port
-set_input_delay {*}$core_outside -max 380 [get_ports {a_* b_* res_*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {a_* b_* res_*}]
+set_input_delay {*}$core_outside -max [expr {380 + [dict get $engine_shift input_max]}] [get_ports {a_* b_* res_*}]
+set_input_delay {*}$core_outside -min [dict get $engine_shift input_min] [get_ports {a_* b_* res_*}]
 
 # step stream and hold
-set_input_delay {*}$core_outside -max 420 [get_ports step_*]
-set_input_delay {*}$core_outside -min 0 [get_ports step_*]
+set_input_delay {*}$core_outside -max [expr {420 + [dict get $engine_shift input_max]}] [get_ports step_*]
+set_input_delay {*}$core_outside -min [dict get $engine_shift input_min] [get_ports step_*]
 
 # mismatch port
-set_output_delay {*}$core_outside -max 470 [get_ports mis_*]
-set_output_delay {*}$core_outside -min 0 [get_ports mis_*]
+set_output_delay {*}$core_outside -max [expr {470 + [dict get $engine_shift output_max]}] [get_ports mis_*]
+set_output_delay {*}$core_outside -min [dict get $engine_shift output_min] [get_ports mis_*]
 
 # apb port and interrupt
 set apb_budget [expr {0.5 * $apb_period}]

@@ -151,7 +151,7 @@ rcu_top-synth: $(rcu_top_NETLIST)
 
 # top stages, with the tiles and SRAMs as their views
 rcu_top_COMMON := $(FLOW_ROOT)/flow/load.tcl $(FLOW_ROOT)/flow/rcu_top/settings.tcl \
-  $(addprefix $(FLOW_ROOT)/constraints/rcu_top,.sdc .flow.sdc .func.sdc .shift.sdc) $(rcu_tile_VIEWS)
+  $(addprefix $(FLOW_ROOT)/constraints/rcu_top,.sdc .flow.sdc .func.sdc .shift.sdc .engine.tcl) $(rcu_tile_VIEWS)
 rcu_top_KIT := $(FLOW_ORFS)/platforms/asap7
 rcu_top_ENV := \
   EXTRA_LEFS="$(rcu_top_KIT)/lef/fakeram_256x64.lef $(rcu_tile_BUILD)/views/rcu_tile.lef" \
