@@ -128,8 +128,10 @@ set_output_delay {*}$apb_outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
 # In functional mode scan_en holds every flop on its functional input, so a scan_in transition reaches no
 # register and nothing outside samples scan_out; the bench toggles scan_in in every functional run to show it.
 # The ports keep their real budgets in shift mode. The flow's own mode cuts only their setup, so shift hold is repaired.
-# The top's own chains are open until the flow stitches them, and the tiles' views have no scan checks
-# in functional mode, so before the stitch no scan_in path exists to cut.
+# The top's own chains are open until the flow stitches them, and until then the cut is left out,
+# because in the early check the tiles are cells without arcs and it would match no path. Where the
+# tiles' views are read before the stitch, scan_in[47:0] are timed to the tiles' chain heads at the
+# scan budget, which adds checks and removes none.
 set stitched [get_pins -quiet -of_objects [get_nets -quiet "scan_in\[$apb_chain\]"]]
 if {$mode eq "func"} {
   if {[llength $stitched]} {

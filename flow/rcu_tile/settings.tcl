@@ -1,5 +1,5 @@
 # floorplan
-# the core width gives four tiles and three 12 um channels across the top's 320 um die
+# the core width gives four tiles, three 6.48 um channels and two 5.40 um margins across the top's 319.68 um die
 set utilization 58
 set core_width 70.2
 set core_margin 1.08
