@@ -177,8 +177,9 @@ Resets
 
 ``rst_n`` and ``apb_presetn`` are active low and asynchronous at the pins, and the block
 synchronizes each in its own domain, where it is released at the third edge of that domain's
-clock. ``rst_n`` must stay low for at least 40 ``clk`` cycles, and ``apb_presetn`` for at least
-4 ``apb_pclk`` cycles and at least 10 ``clk`` cycles. Either can be applied alone.
+clock. ``rst_n`` must stay low for at least 40 ``clk`` cycles and 3 ``apb_pclk`` cycles, and
+``apb_presetn`` for at least 4 ``apb_pclk`` cycles and at least 10 ``clk`` cycles. Either can be
+applied alone.
 
 After every core reset, software must arm the checker again with the engine idle, because a core
 reset leaves it disarmed. Core registers answer with ``pslverr`` until the APB side has seen the

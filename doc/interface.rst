@@ -135,15 +135,15 @@ at the southwest corner.
    * - ``mis_row``
      - out
      - 5
-     - Row of the event.
+     - Row of the event. 0 while ``mis_valid`` is low.
    * - ``mis_cols``
      - out
      - 32
-     - Columns that mismatched or overran, bit c for column c.
+     - Columns that mismatched or overran, bit c for column c. 0 while ``mis_valid`` is low.
    * - ``mis_error``
      - out
      - 1
-     - 1 for an overrun or protocol error, 0 for a pure mismatch.
+     - 1 for an overrun or protocol error, 0 for a pure mismatch. 0 while ``mis_valid`` is low.
 
 .. list-table:: APB and interrupt (``apb_pclk`` domain)
    :header-rows: 1
@@ -250,13 +250,15 @@ the ``clk`` cycle at whose end the armed state clears.
   beats up to cycle Y-1 are still examined, so they can raise errors and count in ``STEPS``, and
   those from cycle Y on are ignored.
 * After a disarming error of a transfer in cycle X, Y = X+2, but the replay already stops in cycle
-  X+2. Steps and tap beats from cycle X+1 on are therefore ignored and raise no error.
+  X+2. Steps, cycles with ``step_valid`` and ``step_hold`` both high, and tap beats from cycle X+1
+  on are therefore ignored and raise no error.
 
-Completion and result events that the tiles report by cycle Y+2 are delivered, which with an
-empty queue are those due on the mismatch port by cycle Y+4. Compare-store arrivals from the end
-of cycle Y+2 on are dropped, and events already in the collector queue always leave. Disarming
-frees the panel buffers, clears the fill and step state, the pipeline valids and the compare
-stores, and keeps the collector queue, the counters, the log and ``ERROR``.
+Completion and result events that the tiles report by cycle Y+2 are delivered, which with an empty
+queue are those due on the mismatch port by cycle Y+4. Compare-store arrivals from the end of cycle
+Y+2 on are dropped, and events already in the collector queue always leave. Disarming frees the
+panel buffers, clears the fill state, each tap's current job included, and the step state, clears
+the pipeline valids and the compare stores, and keeps the collector queue, the counters, the log
+and ``ERROR``.
 
 Taps
 ====
@@ -290,10 +292,11 @@ pads K to a multiple of 128 with zero elements.
 Each tap fills its panel buffers 0 and 1 in turn, starting with 0 after arming. A beat in cycle c
 is folded and addressed at edge 2 and written at edge 3, the end of cycle c+2. Beat 0 is examined
 in cycle c+1. It needs a job (else ``EMPTY_QUEUE``) and a free buffer (else ``REFILL_EARLY``), and
-both errors can be raised by one beat. Beat 0 of an A panel writes the buffer's tag, which holds
-the job's format and whether the panel is the first or last of its block. The B buffers carry no
-tag, because both taps take the same entries in the same order. The fold of each element is given
-in the specification (Formats) and applies the format of the tap's own current job.
+both errors can be raised by one beat. A beat 0 that raises either error is ignored and takes no
+job entry. Beat 0 of an A panel writes the buffer's tag, which holds the job's format and whether
+the panel is the first or last of its block. The B buffers carry no tag, because both taps take the
+same entries in the same order. The fold of each element is given in the specification (Formats)
+and applies the format of the tap's own current job.
 
 A buffer becomes full with the write of its beat 511 and a B buffer lo written with the write of
 its beat 255. With L the cycle of B beat 255, the B buffer counts as lo written from cycle L+3.
@@ -463,7 +466,8 @@ the result-side event and one error event for all the error causes raised in tha
 completion-side and result-side events have the same row they are merged into one event with the
 union of their columns. The events are pushed into an 8-entry queue in that order, and the
 mismatch port register takes one event a cycle from its head. An event that finds the queue full
-is dropped and sets ``ERROR.LOG_OVERFLOW``.
+is dropped and sets ``ERROR.LOG_OVERFLOW``. The port register takes the head at the edge at which
+the cycle's events are pushed, so a full queue that sends an event takes one new one.
 
 .. list-table:: Event cycles with an empty queue
    :header-rows: 1
@@ -489,11 +493,14 @@ Registers
 
 Registers are 32 bits wide at word addresses. ``apb_paddr[5:2]`` selects the register and
 ``apb_paddr[11:6]`` must be zero. ``ID`` and ``IRQ_EN`` live in the ``apb_pclk`` domain and end
-with one wait state, and so does every access that ends with ``pslverr`` without reaching the
-core. Every other register lives in the core and is reached through a four-phase request and
-acknowledge handshake, so ``apb_pready`` stays low for about four ``apb_pclk`` cycles at the
-functional clocks. An access that follows a core access waits about three cycles more while the
-acknowledge drops. The master must accept any number of wait states.
+with one wait state, and so does every access that ends with ``pslverr`` without reaching the core.
+These are the accesses at an unmapped address and those to a core register while the APB side sees
+the core reset. A refused ``JOB`` write, a write to a read-only core register and a read of a
+write-only one are core accesses. Every other register lives in the core and is reached through a
+four-phase request and acknowledge handshake, so ``apb_pready`` stays low for about four
+``apb_pclk`` cycles at the functional clocks. An access that follows a core access, ``ID`` and
+``IRQ_EN`` included, waits while the acknowledge drops, up to one ``apb_pclk`` cycle more at the
+functional clocks. The master must accept any number of wait states.
 
 .. list-table::
    :header-rows: 1
@@ -619,12 +626,14 @@ the same cycle share one event. Its row is the step's row when ``STEP_ORDER``, `
      - 0
    * - 6
      - ``B_NOT_LOADED``
-     - row 0 of a group finds its B group not loaded. The block is void.
+     - row 0 of a group finds its B group not loaded. The block is void. Not raised by a step that
+       raises ``NOT_FILLED`` or ``STEP_ORDER``.
      - no
      - ``step_row``
    * - 7
      - ``OVERRUN``
-     - a slot is overrun. Sent with the compare events, not as an error event.
+     - a slot is overrun. Sent with the compare events, not as an error event. Set at the end of
+       cycle C+2 for a completion and R+7 for a result, also when its event is dropped.
      - no
      - the slot's row
    * - 8
@@ -634,7 +643,9 @@ the same cycle share one event. Its row is the step's row when ``STEP_ORDER``, `
      - 0
    * - 9
      - ``LOG_OVERFLOW``
-     - an event is dropped by the collector queue or the log. No event.
+     - an event is dropped by the collector queue or the log. No event. Set at the end of cycle
+       C+3, R+8 or X+4 for an event that the queue drops, and at the end of the cycle in which an
+       event that the log drops is on the mismatch port.
      - no
      -
 
@@ -663,7 +674,7 @@ runs from the cycle that follows.
      - the core runs from cycle c+3 when ``rst_n`` is first high in cycle c
      - the APB side runs from the cycle after the third ``apb_pclk`` edge after the pin rises
    * - minimum low time
-     - 40 ``clk`` cycles
+     - 40 ``clk`` cycles and 3 ``apb_pclk`` cycles
      - 4 ``apb_pclk`` cycles and at least 10 ``clk`` cycles
    * - clears
      - arming, job queue, panel states, fill and step state, pipeline valids, compare stores,

@@ -289,7 +289,8 @@ Clocks and modes
      - 10 ns in func, 4 ns in shift. Asynchronous to ``clk``.
    * - func
      - mode
-     - ``scan_en`` = 0.
+     - ``scan_en`` = 0. ``clk`` may run at 943 ps or slower and ``apb_pclk`` at 10 ns or slower,
+       at any ratio.
    * - shift
      - mode
      - ``scan_en`` = 1, both clocks at 250 MHz.
@@ -380,10 +381,11 @@ registers the core reset once more, together with the disarmed state, for the ti
 resets only its control state (slot states, event valids, the parity flag, pipeline valids).
 Accumulators, B registers and pipeline data have no reset.
 
-``rst_n`` must stay low for at least 40 ``clk`` cycles. The longest thing that it must clear is
-the APB handshake, whose side in ``apb_pclk`` must see the core reset through its own
-synchronizer to end an access with ``pslverr`` and drop its request. That needs three
-``apb_pclk`` cycles (30 ns), and 40 cycles of 943 ps are 37.7 ns. The pipelines need two edges
+``rst_n`` must stay low for at least 40 ``clk`` cycles and 3 ``apb_pclk`` cycles. The longest
+thing that it must clear is the APB handshake, whose side in ``apb_pclk`` must see the core reset
+through its own synchronizer to end an access with ``pslverr`` and drop its request. That needs
+three ``apb_pclk`` cycles, 30 ns at the functional clocks, where 40 cycles of 943 ps (37.7 ns)
+already cover it. The pipelines need two edges
 (the core and then the tiles). ``apb_presetn`` must stay low for at least 4 ``apb_pclk`` cycles,
 three for the synchronizer and its register and one edge with the reset applied. It must also
 stay low for at least 10 ``clk`` cycles, because the reset abandons an access that the core may
