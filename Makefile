@@ -10,7 +10,8 @@ include $(ROOT)/flow/flow.mk
   terms4 signoff clean stamp-check
 
 # continuous integration
-test: stamp-check model cases-check terms4 function ci-flow early floorplan-check slvt-check four-state flat-selftest
+test: stamp-check model cases-check terms4 function ci-flow early floorplan-check slvt-check four-state response-reset \
+  flat-selftest
 
 model:
 	cd $(ROOT) && $(PYTHON) -m pytest -q model
@@ -144,6 +145,11 @@ slvt-check: rcu_tile-place rcu_top-synth
 	  $(CHECKS_DIR)/rcu_tile_place.v | openroad -no_init -threads 1 > $(CHECKS_DIR)/rcu_tile_place.log 2>&1
 	cd $(ROOT) && status=0; for netlist in $(rcu_tile_NETLIST) $(rcu_top_NETLIST) $(CHECKS_DIR)/rcu_tile_place.v; do \
 	  $(PYTHON) scripts/check_slvt.py $$netlist || status=1; done; exit $$status
+
+# a core reset between a register acknowledge and its capture on apb_pclk
+.PHONY: response-reset
+response-reset:
+	cd $(ROOT) && scripts/response_reset.sh
 
 # no unknown control output after reset, on the RTL and on the synthesized top around RTL tiles
 four-state: rcu_top-synth
