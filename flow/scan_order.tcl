@@ -225,7 +225,7 @@ proc restitch_by_clock {indices edge {not_last {}}} {
   foreach name [lsort -unique [lmap net $old_nets {$net getName}]] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
-      remove_dead_drivers $net
+      remove_dead_drivers $net 1
     }
   }
   puts "scan: [llength $sequence] flops on [llength $indices] chains, [dict size $branches] branches,\

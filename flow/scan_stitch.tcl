@@ -1,5 +1,5 @@
 # constant drivers that a scan port leaves behind once it is taken for a chain
-proc remove_dead_drivers {net} {
+proc remove_dead_drivers {net {after_tree 0}} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -20,7 +20,12 @@ proc remove_dead_drivers {net} {
     # A buffer is removed through the resizer, which keeps the timer in step. On the top placed on
     # the release 1.3 tile views, a repair buffer destroyed in the database alone was followed by a
     # crash of repair_design (signal 11 in findFlatDbNet).
+    # After the tree the rewired chains leave stale parasitics, and the resizer stops on them
+    # (EST-0104) unless they are estimated again first.
     if {[string match BUF* [[$driver getMaster] getName]]} {
+      if {$after_tree} {
+        estimate_parasitics -placement
+      }
       remove_buffers [get_cells $name]
       if {[[ord::get_db_block] findInst $name] ne "NULL"} {
         error "scan: $name was not removed"
