@@ -69,3 +69,73 @@ proc judge_unconstrained {out} {
     puts "NOTE $::mode $::corner: [llength $heads] chain heads fed only from the scan ports, which the functional SDC cuts"
   }
 }
+
+# The chip's side of the ports counts the clk budgets from the engine target of one corner, and the APB
+# ones from the mean apb_pclk arrival at the block's registers. That figure moves no clock, so the context
+# is read with 0 in its place, the arrival is measured, and the context is read again with it.
+proc read_engine_context {file corner} {
+  set ::context_corner $corner
+  set ::context_apb_insertion 0
+  uplevel #0 [list source $file]
+  uplevel #0 {source /opt/signoff/sdc.tcl}
+  set insertion [mean_clock_arrival apb_pclk]
+  if {$insertion <= 0} {
+    problem "apb_pclk reaches no register, so the context's APB budgets have no reference"
+  }
+  set ::context_apb_insertion $insertion
+  uplevel #0 [list source $file]
+  return $insertion
+}
+
+# engine-facing paths: from the taps, the step stream and the result port, and to the mismatch port
+proc judge_engine_ports {out} {
+  set report [file join $out engine_paths.txt]
+  file delete $report
+  set sides [list \
+    -from [get_ports -quiet {a_* b_* res_* step_*}] "from the engine inputs" \
+    -to [get_ports -quiet mis_*] "to the mismatch port"]
+  set line "ENGINE $::mode $::corner"
+  set findings {}
+  foreach {delay check} {max setup min hold} {
+    set worst {}
+    foreach {direction ports text} $sides {
+      if {![llength $ports]} {
+        lappend findings "no engine-facing port $text"
+        continue
+      }
+
+      # a path end lives only until the next search, so its figures are taken at once
+      set ends [find_timing_paths $direction $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+      if {![llength $ends]} {
+        lappend findings "no $check path $text"
+        continue
+      }
+      foreach end $ends {
+        set slack [$end slack]
+        if {![string is double -strict $slack] || abs($slack) > 1e-6} {
+          lappend findings "unparsed $check slack '$slack' $text"
+          continue
+        }
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $end startpoint]] \
+            [get_full_name [get_property $end endpoint]]]
+        }
+      }
+      report_checks $direction $ports -path_delay $delay -group_path_count 3 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 >> $report
+    }
+
+    if {![llength $worst]} {
+      append line " $check none"
+      continue
+    }
+    lassign $worst slack from to
+    append line [format " %s %+.1f ps (from %s to %s)" $check [sta::time_sta_ui $slack] $from $to]
+    if {$slack < 0} { lappend findings "engine-facing $check slack [ps $slack] ps, from $from to $to" }
+  }
+  puts $line
+  if {![file exists $report] || [file size $report] == 0} {
+    lappend findings "no engine path report $report"
+  }
+  foreach finding $findings { problem $finding }
+}

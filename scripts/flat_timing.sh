@@ -10,24 +10,34 @@ export PROJECT_ROOT=$root
 # scan ports feed must pass with the heads noted, and must fail in shift mode. A register behind a scan
 # input, a register named like a scan port, an undriven scan input and a functional input fed from a scan
 # port must each fail, as must a setup and a hold miss behind a chain head.
+# The engine port check is taken on a third. Its port paths must pass from its own registers' mean clock
+# arrival and fail from the later engine target of the chip's context, and the check must fail when the
+# context leaves it no port path.
 if [ "$action" = selftest ]; then
   out=${FLAT_SELFTEST_OUT:-$root/build/checks/flat_timing_selftest}
   rm -rf "$out"
   mkdir -p "$out"
   status=0
-  for session in chains_good:func chains_good:shift chains_bad:func; do
-    design=${session%:*}
-    run=$out/${design}_${session#*:}
-    FLAT_DESIGN=$design FLAT_MODE=${session#*:} FLAT_RUN_DIR=$run \
+
+  session() {
+    local name=$1 mode=$2 design=$3 constraints=$4
+    local run=$out/${name}_$mode
+    FLAT_DESIGN=$design FLAT_MODE=$mode FLAT_CONSTRAINTS=$constraints FLAT_RUN_DIR=$run \
       sta -no_init -no_splash -threads 1 -exit scripts/flat_selftest.tcl > "$run.log" 2>&1
-    echo "$design ${session#*:}:"
-    grep -E '^(SLACK|FAIL|NOTE|DONE) ' "$run.log"
+    echo "$name $mode:"
+    grep -E '^(SLACK|ENGINE|FAIL|NOTE|DONE) ' "$run.log"
     if ! grep -q '^DONE ' "$run.log"; then
-      echo "SELFTEST FAIL: the $design ${session#*:} session stopped early ($run.log)"
+      echo "SELFTEST FAIL: the $name $mode session stopped early ($run.log)"
       grep -E '^Error|command not found' "$run.log" | head -3
       status=1
     fi
-  done
+  }
+  session chains_good func chains_good chains_good
+  session chains_good shift chains_good chains_good
+  session chains_bad func chains_bad chains_bad
+  session engine_mean func engine_ports engine_mean
+  session engine_target func engine_ports context
+  session engine_cut func engine_ports "context engine_cut"
 
   expect() {
     local log=$out/$1.log pattern=$2
@@ -49,7 +59,24 @@ if [ "$action" = selftest ]; then
     || { echo "SELFTEST FAIL: the setup miss is not at next/SI"; status=1; }
   grep -qE '^feeder/SI .*VIOLATED' "$out/chains_bad_func/hold_endpoints.txt" 2>/dev/null \
     || { echo "SELFTEST FAIL: the hold miss is not at feeder/SI"; status=1; }
-  [ $status = 0 ] && echo "SELFTEST PASS: the chain heads are noted in functional mode only, and every other unconstrained endpoint and miss fails"
+
+  port_path='\(from a_valid to a_register/D\)'
+  expect engine_mean_func "^ENGINE func typical setup \\+[0-9.]+ ps $port_path hold \\+[0-9.]+ ps \\(from \\S+ to \\S+\\)$"
+  expect engine_mean_func '^DONE func typical 0 problems$'
+  expect engine_target_func "^ENGINE func typical setup -[0-9.]+ ps $port_path hold -[0-9.]+ ps \\(from mis_register/QN to mis_valid\\)$"
+  expect engine_target_func '^FAIL func typical: engine-facing setup slack -[0-9.]+ ps, from a_valid to a_register/D$'
+  expect engine_target_func '^FAIL func typical: engine-facing hold slack -[0-9.]+ ps, from mis_register/QN to mis_valid$'
+  expect engine_target_func '^DONE func typical 2 problems$'
+  expect engine_cut_func '^ENGINE func typical setup none hold none$'
+  expect engine_cut_func '^FAIL func typical: no setup path from the engine inputs$'
+  expect engine_cut_func '^FAIL func typical: no hold path to the mismatch port$'
+  expect engine_cut_func '^FAIL func typical: no engine path report '
+  expect engine_cut_func '^DONE func typical 5 problems$'
+  grep -qE '^Endpoint: a_register ' "$out/engine_mean_func/engine_paths.txt" 2>/dev/null \
+    || { echo "SELFTEST FAIL: the engine path report does not hold the a_valid path"; status=1; }
+  grep -qE 'slack \(VIOLATED\)' "$out/engine_target_func/engine_paths.txt" 2>/dev/null \
+    || { echo "SELFTEST FAIL: the engine path report holds no miss counted from the target"; status=1; }
+  [ $status = 0 ] && echo "SELFTEST PASS: the chain heads are noted in functional mode only, every other unconstrained endpoint and miss fails, and engine port paths that pass from the block's own clock arrival fail from the later engine target"
   exit $status
 fi
 [ "$action" = run ] || { echo "usage: flat_timing.sh [run|selftest]"; exit 2; }
@@ -103,6 +130,11 @@ start_run() {
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_RUN_DIR=$run FLAT_SDC=$sdc \
     sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl > "$run/sta.log" 2>&1
   date +%s > "$run/end"
+
+  # the engine-facing ports against the engine target, in a session of their own
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_RUN_DIR=$run \
+    sta -no_init -no_splash -threads "$threads" -exit scripts/flat_engine.tcl > "$run/engine.log" 2>&1
+  date +%s > "$run/engine_end"
 }
 
 finish_run() {
@@ -116,6 +148,20 @@ finish_run() {
       echo "FAIL $mode $corner: the session stopped early"
       grep -E '^Error' "$run/sta.log" | head -5
     fi
+  fi
+
+  echo "$mode $corner engine ports: $(( $(cat "$run/engine_end") - $(cat "$run/end") )) s"
+  grep -E '^(ENGINE|FAIL|NOTE) ' "$run/engine.log"
+  if ! grep -q "^DONE $mode $corner " "$run/engine.log"; then
+    status=1
+    echo "FAIL $mode $corner: the engine port session stopped early"
+    grep -E '^Error' "$run/engine.log" | head -5
+  elif ! grep -q "^DONE $mode $corner 0 problems" "$run/engine.log"; then
+    status=1
+  elif ! grep -qE "^ENGINE $mode $corner setup [-+][0-9.]+ ps \(from \S+ to \S+\) hold [-+][0-9.]+ ps \(from \S+ to \S+\)$" "$run/engine.log" \
+      || [ ! -s "$run/engine_paths.txt" ]; then
+    status=1
+    echo "FAIL $mode $corner: the engine port session passed without its slack line or its path report"
   fi
 }
 
