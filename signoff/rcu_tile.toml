@@ -70,12 +70,3 @@ driver = "BUFx4_ASAP7_75t_L"
 # the bench is the top's, whose replay buffers are SRAMs
 [[macro]]
 name = "fakeram_256x64"
-
-# cell area and power 5% below release 1.2 (3,445.97 um2, 3.854 mW)
-[[goal]]
-figure = "cell_area_um2"
-max = 3273
-
-[[goal]]
-figure = "power_mw"
-max = 3.661

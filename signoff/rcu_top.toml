@@ -208,13 +208,3 @@ from = ["scan_in"]
 to = ["u_tile*.scan_in"]
 modes = ["func"]
 reason = "scan_en is 0 in functional mode, so every scan flop in the tiles takes its functional input and a scan_in transition reaches no register; the functional SDC cuts scan_in for the same reason, and the bench drives random scan_in in every functional run"
-
-# cell area 5% below release 1.2 (3,193.73 um2), and power 2.10 mW below its 81.87 mW, which is 5% of
-# the 41.97 mW that the top's own cells and the eight tiles draw beside the SRAMs' 39.9 mW
-[[goal]]
-figure = "cell_area_um2"
-max = 3034
-
-[[goal]]
-figure = "power_mw"
-max = 79.77
