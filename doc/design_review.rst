@@ -145,9 +145,9 @@ by their test function, and runs by the stage of the flow that covers them.
        943 + 350 = 1,293 ps, which after uncertainty leaves 295 ps where 535 ps were assumed. The
        mismatch outputs launch 240 ps before the engine's capture clock and can fail hold.
      - high
-     - The port budgets are counted from the mean clock arrival at the block's port registers, and
-       the engine's port registers are matched to that arrival at each corner. The top's tree is
-       built towards it under the 600 ps cap.
+     - The engine's port registers are clocked at a fixed target at each corner, and the port
+       budgets are counted from that target wherever it is tighter than from the block's own mean
+       clock arrival. The top's tree is built towards it under the 600 ps cap.
      - the top's constraints, and the flat clock report from the corner pin. Closed: the 619 port
        registers lie at 409.0 to 460.6 ps at SS, 310.3 to 356.7 ps at TT and 254.3 to 300.6 ps at
        FF, within 50 ps of the engine target of doc/integration.rst (run flat-timing-3)

@@ -58,8 +58,13 @@ is rebuilt towards them under the 600 ps cap and timed again.
 Port budgets
 ============
 
-Budgets count from the mean clock arrival at the block's registers, which is the engine target of
-the table above within its tolerance. The block assumes a BUFx4 (LVT) driving each input and a
+The budgets of the taps, the result port, the step stream and hold and the mismatch port count
+from the engine target of the table above at each corner: an input's from the engine register that
+launches it, an output's from the engine register that captures it. The APB and scan budgets count
+from the mean arrival of their clock at the block's own registers, since no target is agreed for
+them. The block's constraints place every budget at the register nearest the mean clock arrival
+and move each engine-facing one to the target wherever that is tighter, and flat timing reports
+every engine-facing path counted from the target at each corner and mode. The block assumes a BUFx4 (LVT) driving each input and a
 10 fF load on each output. Every signal port but the clocks meets exactly one buffer inside the
 block, placed at the pin (doc/plan.rst, Floorplan), so that an input presents one buffer input and
 a short net, and an output is driven by one buffer beside it.
@@ -252,7 +257,8 @@ both levels. Another build folder can be named with ``HANDOFF_BUILD``.
      - func and shift at SS, TT and FF
 
 The constraint files of the project source a common file and the sign-off helper, which places
-every port budget at the register nearest the mean clock arrival. The hand-off carries instead the
+every port budget at the register nearest the mean clock arrival, and the common file moves the
+engine-facing budgets to the engine target where that is tighter. The hand-off carries instead the
 constraints that result, written by OpenROAD after it has read the level's final database with the
 sign-off parasitics of one corner, as each sign-off timing session does. The reference register can
 therefore differ between corners. The session reads the sign-off run's own copies of the kit
@@ -292,9 +298,9 @@ less slack through the view than flat, and at most 3 ps more, on every setup and
   The APB ports, ``irq`` and scan chain 53 count theirs from the mean ``apb_pclk`` arrival at the
   top's registers. A first session measures it at each corner and mode in the routed top with the
   tile's views and the sign-off SPEF, and every session reads that figure, because the top's view
-  hides the registers. The block's own constraints count the budgets from the register nearest the
-  mean clock arrival, and that register is not the same when the tiles' registers are hidden in
-  their views.
+  hides the registers. The block's own constraints place the budgets at the register nearest the
+  mean clock arrival before moving them to the target, and that register is not the same when the
+  tiles' registers are hidden in their views.
 * Reconvergence credit is off in both sessions, as it is when the views are written.
 
 The figures below come from the view check of run release-1.2 (runs/release-1.2.rst), on its

@@ -365,9 +365,10 @@ Insertion delay is at most 600 ps and skew at most 100 ps, flat, from the corner
 flop. The planned split is 200 ps for the tile's own tree and 400 ps from the corner pin to the
 tile pins. The port budgets count from the clock arrival at the port registers, and the engine's
 registers at the other end of these interfaces share the same spine. The insertion of the port
-registers is therefore matched to the engine. The I/O constraints count every engine-facing
-budget from the mean clock arrival at the block's own port registers, and the engine's port
-registers must arrive at the same value at each corner. The top's tree is built towards the
+registers is therefore matched to the engine. The engine's port registers are clocked at a fixed
+target at each corner, and the I/O constraints count every engine-facing budget from that target
+where it is tighter than from the block's own mean clock arrival (integration notes, Port
+budgets). The top's tree is built towards the
 engine's figure under the 600 ps cap once the engine gives it.
 
 Resets
