@@ -43,15 +43,23 @@ set apb_outside [at_mean_arrival apb_pclk]
 # the reference's late arrival for input setup and output setup and its early arrival for input and
 # output hold, so each side is moved by its own difference. Where several corners share a session,
 # the tightest of them is kept. Before the tree the reference is the ideal edge and nothing moves.
-source [file join [file dirname [info script]] rcu_top.engine.tcl]
-set engine_shift {input_max 0 input_min 0 output_max 0 output_min 0}
-set reference_index [lsearch -exact $core_outside -reference_pin]
-if {$reference_index >= 0} {
-  set reference [lindex $core_outside [expr {$reference_index + 1}]]
+# The offset is worked out in a scope of its own, so that the scripts that read this file keep their
+# own corner variables.
+set engine_shift [apply {{outside engine_file} {
+  source $engine_file
+  set shift {input_max 0 input_min 0 output_max 0 output_min 0}
+  set index [lsearch -exact $outside -reference_pin]
+  if {$index < 0} {
+    return $shift
+  }
+  set reference [lindex $outside [expr {$index + 1}]]
   set vertex [lindex [$reference vertices] 0]
   set late [::clock_arrival::edges $vertex rise max]
   set early [::clock_arrival::edges $vertex rise min]
   set corners [lsort -unique [lmap key [dict keys $late] {lindex $key 1}]]
+  if {![llength $corners]} {
+    error "engine offset: no clk arrival at [sta::get_full_name $reference]"
+  }
   foreach corner $corners {
     # a session with one unnamed corner takes its role from the run that loaded it
     set role $corner
@@ -71,17 +79,15 @@ if {$reference_index >= 0} {
     set target [dict get $engine_port_insertion $role target]
     set late_ps [sta::time_sta_ui [dict get $late [list clk $corner rise]]]
     set early_ps [sta::time_sta_ui [dict get $early [list clk $corner rise]]]
-    dict set engine_shift input_max [expr {max([dict get $engine_shift input_max], $target - $late_ps)}]
-    dict set engine_shift input_min [expr {min([dict get $engine_shift input_min], $target - $early_ps)}]
-    dict set engine_shift output_max [expr {max([dict get $engine_shift output_max], $late_ps - $target)}]
-    dict set engine_shift output_min [expr {min([dict get $engine_shift output_min], $early_ps - $target)}]
+    dict set shift input_max [expr {max([dict get $shift input_max], $target - $late_ps)}]
+    dict set shift input_min [expr {min([dict get $shift input_min], $target - $early_ps)}]
+    dict set shift output_max [expr {max([dict get $shift output_max], $late_ps - $target)}]
+    dict set shift output_min [expr {min([dict get $shift output_min], $early_ps - $target)}]
     puts [format "engine offset: %s (%s) reference %s early %.1f late %.1f target %d ps" $corner $role \
       [sta::get_full_name $reference] $early_ps $late_ps $target]
   }
-  if {![llength $corners]} {
-    error "engine offset: no clk arrival at [sta::get_full_name $reference]"
-  }
-}
+  return $shift
+}} $core_outside [file join [file dirname [info script]] rcu_top.engine.tcl]]
 puts [format "engine offset: inputs +%.1f/%.1f ps, outputs +%.1f/%.1f ps (max/min)" {*}[dict values $engine_shift]]
 
 # operand taps and result port
