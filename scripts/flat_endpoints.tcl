@@ -139,3 +139,26 @@ proc judge_engine_ports {out} {
   }
   foreach finding $findings { problem $finding }
 }
+
+# Worst engine-facing slack on each side, for the comparison of the block's own constraints with the
+# engine target. A side without a path prints none, which the comparison fails.
+proc engine_sides {label} {
+  set line "BUDGET $::mode $::corner $label"
+  foreach {side direction pattern} {inputs -from {a_* b_* res_* step_*} outputs -to mis_*} {
+    append line " $side"
+    foreach {delay check} {max setup min hold} {
+      set worst ""
+      set ports [get_ports -quiet $pattern]
+      if {[llength $ports]} {
+        foreach end [find_timing_paths $direction $ports -path_delay $delay -group_path_count 1 -sort_by_slack] {
+          set slack [$end slack]
+          if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+          }
+        }
+      }
+      append line " $check [expr {$worst eq "" ? "none" : [format %.3f [sta::time_sta_ui $worst]]}]"
+    }
+  }
+  puts $line
+}

@@ -45,6 +45,7 @@ puts [format "NOTE %s %s: engine ports counted from the engine target %s ps, APB
   $mode $corner $engine_insertion $apb_insertion]
 
 judge_engine_ports $out
+engine_sides target
 
 set channel [open $out/engine_problems.txt w]
 foreach text $problems { puts $channel $text }

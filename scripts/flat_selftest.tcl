@@ -38,6 +38,7 @@ sta::set_analysis_type_cmd on_chip_variation
 
 if {$design eq "engine_ports"} {
   judge_engine_ports $out
+  engine_sides [expr {$constraints eq "engine_mean" ? "block" : "target"}]
   puts "DONE $mode $corner [llength $problems] problems"
   exit
 }

@@ -13,6 +13,41 @@ export PROJECT_ROOT=$root
 # The engine port check is taken on a third. Its port paths must pass from its own registers' mean clock
 # arrival and fail from the later engine target of the chip's context, and the check must fail when the
 # context leaves it no port path.
+# The block's own constraints must time every engine-facing side at least as tightly as the engine
+# target does, so each worst slack under them may not exceed the one counted from the target.
+compare_budgets() {
+  local mode=$1 corner=$2 block_log=$3 target_log=$4
+  python3 - "$mode" "$corner" "$block_log" "$target_log" <<'PYTHON'
+import re, sys
+mode, corner, block_log, target_log = sys.argv[1:]
+pattern = rf"^BUDGET {mode} {corner} (block|target) inputs setup (\S+) hold (\S+) outputs setup (\S+) hold (\S+)$"
+found = {}
+for path in (block_log, target_log):
+    for line in open(path):
+        match = re.match(pattern, line.strip())
+        if match:
+            found[match.group(1)] = match.groups()[1:]
+if set(found) != {"block", "target"}:
+    print(f"FAIL {mode} {corner}: no BUDGET line of the {' and '.join(sorted({'block', 'target'} - set(found)))} session")
+    sys.exit(1)
+status = 0
+names = ["inputs setup", "inputs hold", "outputs setup", "outputs hold"]
+for name, block, target in zip(names, found["block"], found["target"]):
+    try:
+        block, target = float(block), float(target)
+    except ValueError:
+        print(f"FAIL {mode} {corner}: {name} slack not read (block {block}, target {target})")
+        status = 1
+        continue
+    if block > target + 0.05:
+        print(f"FAIL {mode} {corner}: the block's constraints time the engine {name} {block - target:.1f} ps looser than the target (block {block:+.1f} ps, target {target:+.1f} ps)")
+        status = 1
+    else:
+        print(f"BUDGET {mode} {corner}: {name} block {block:+.1f} ps, target {target:+.1f} ps")
+sys.exit(status)
+PYTHON
+}
+
 if [ "$action" = selftest ]; then
   out=${FLAT_SELFTEST_OUT:-$root/build/checks/flat_timing_selftest}
   rm -rf "$out"
@@ -72,11 +107,19 @@ if [ "$action" = selftest ]; then
   expect engine_cut_func '^FAIL func typical: no hold path to the mismatch port$'
   expect engine_cut_func '^FAIL func typical: no engine path report '
   expect engine_cut_func '^DONE func typical 5 problems$'
+  # constraints counted from the registers' own mean arrival are looser than the target, and the
+  # target against itself passes
+  compare_budgets func typical "$out/engine_mean_func.log" "$out/engine_target_func.log" > "$out/budgets_mean.txt"
+  [ $? = 1 ] && grep -qE "^FAIL func typical: the block's constraints time the engine (inputs setup|outputs hold) " "$out/budgets_mean.txt" \
+    || { echo "SELFTEST FAIL: constraints counted from the mean arrival are not found looser than the target"; cat "$out/budgets_mean.txt"; status=1; }
+  sed 's/^BUDGET func typical target /BUDGET func typical block /' "$out/engine_target_func.log" > "$out/engine_target_as_block.log"
+  compare_budgets func typical "$out/engine_target_as_block.log" "$out/engine_target_func.log" > "$out/budgets_same.txt" \
+    || { echo "SELFTEST FAIL: the target against itself does not pass"; cat "$out/budgets_same.txt"; status=1; }
   grep -qE '^Endpoint: a_register ' "$out/engine_mean_func/engine_paths.txt" 2>/dev/null \
     || { echo "SELFTEST FAIL: the engine path report does not hold the a_valid path"; status=1; }
   grep -qE 'slack \(VIOLATED\)' "$out/engine_target_func/engine_paths.txt" 2>/dev/null \
     || { echo "SELFTEST FAIL: the engine path report holds no miss counted from the target"; status=1; }
-  [ $status = 0 ] && echo "SELFTEST PASS: the chain heads are noted in functional mode only, every other unconstrained endpoint and miss fails, and engine port paths that pass from the block's own clock arrival fail from the later engine target"
+  [ $status = 0 ] && echo "SELFTEST PASS: the chain heads are noted in functional mode only, every other unconstrained endpoint and miss fails, engine port paths that pass from the block's own clock arrival fail from the later engine target, and constraints counted from that arrival are found looser than the target"
   exit $status
 fi
 [ "$action" = run ] || { echo "usage: flat_timing.sh [run|selftest]"; exit 2; }
@@ -163,6 +206,7 @@ finish_run() {
     status=1
     echo "FAIL $mode $corner: the engine port session passed without its slack line or its path report"
   fi
+  compare_budgets "$mode" "$corner" "$run/sta.log" "$run/engine.log" || status=1
 }
 
 # every corner needs its own extraction at both levels; another corner's is never read in its place

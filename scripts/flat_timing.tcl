@@ -122,6 +122,7 @@ if {[llength $partial]} {
 }
 
 judge_slack
+engine_sides block
 
 report_checks -path_delay max -group_path_count 20 -format end > $out/setup_endpoints.txt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew capacitance fanout} \
