@@ -3,7 +3,9 @@ set input_db [dict get {global 6_cts.odb detailed 7_groute.odb} $route]
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set design $::env(DESIGN)
 set ::clock_tree_built 1
-read_sdc $project_root/constraints/$design.flow.sdc
+if {$route ne "global"} {
+  read_sdc $project_root/constraints/$design.flow.sdc
+}
 set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
 set_dont_use *_ASAP7_75t_SL
 file mkdir $build_dir/reports
@@ -30,6 +32,10 @@ if {$route eq "global"} {
   pin_access
   global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
   estimate_parasitics -global_routing
+
+  # The top's engine-facing budgets are placed at the engine target against the clock arrival that
+  # the timer sees when they are read, so the constraints come after the routed wires.
+  read_sdc $project_root/constraints/$design.flow.sdc
   report_stage $build_dir/reports/7_groute.pre_repair.txt
 
   # repair against routed wires, then legalize and reroute what moved

@@ -262,10 +262,12 @@ foreach sram $srams {
 }
 legalize
 
-# port budgets follow the tree, so the constraints are read again
+# Port budgets follow the tree, so the constraints are read again once the tree's wires are
+# estimated. The clocks are propagated first, since the estimate leaves out ideal clock nets.
 set ::clock_tree_built 1
-read_sdc $project_root/constraints/rcu_top.flow.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc $project_root/constraints/rcu_top.flow.sdc
 source $project_root/flow/clock_leaves.tcl
 size_clock_leaves $cts_leaf_ladder $cts_leaf_slew
 estimate_parasitics -placement
