@@ -150,7 +150,9 @@ by their test function, and runs by the stage of the flow that covers them.
        clock arrival. The top's tree is built towards it under the 600 ps cap.
      - the top's constraints, and the flat clock report from the corner pin. Closed: the 619 port
        registers lie at 409.0 to 460.6 ps at SS, 310.3 to 356.7 ps at TT and 254.3 to 300.6 ps at
-       FF, within 50 ps of the engine target of doc/integration.rst (run flat-timing-3)
+       FF, within 50 ps of the engine target of doc/integration.rst (run flat-timing-3). Flat
+       timing reports every engine-facing path counted from the target and fails where the top's
+       constraints time one looser than the target (runs/release-1.4.rst)
    * - S6
      - A result beat has no row or column. Row order (beat 1 is row 0, columns 8 to 15) and
        column-block order (beat 1 is row 1, columns 0 to 7) both meet every stated rule at full

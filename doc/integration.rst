@@ -58,16 +58,17 @@ is rebuilt towards them under the 600 ps cap and timed again.
 Port budgets
 ============
 
-The budgets of the taps, the result port, the step stream and hold and the mismatch port count
-from the engine target of the table above at each corner: an input's from the engine register that
+The budgets of the taps, the result port, the step stream and hold and the mismatch port count from
+the engine target of the table above at each corner: an input's from the engine register that
 launches it, an output's from the engine register that captures it. The APB and scan budgets count
 from the mean arrival of their clock at the block's own registers, since no target is agreed for
-them. The block's constraints place every budget at the register nearest the mean clock arrival
-and move each engine-facing one to the target wherever that is tighter, and flat timing reports
-every engine-facing path counted from the target at each corner and mode. The block assumes a BUFx4 (LVT) driving each input and a
-10 fF load on each output. Every signal port but the clocks meets exactly one buffer inside the
-block, placed at the pin (doc/plan.rst, Floorplan), so that an input presents one buffer input and
-a short net, and an output is driven by one buffer beside it.
+them. The block's constraints place every budget at the register nearest the mean clock arrival and
+move each engine-facing one to the target wherever that is tighter. Flat timing reports every
+engine-facing path counted from the target at each corner and mode, and fails where one misses or
+where the block's constraints time one looser than the target. The block assumes a BUFx4 (LVT)
+driving each input and a 10 fF load on each output. Every signal port but the clocks meets exactly
+one buffer inside the block, placed at the pin (doc/plan.rst, Floorplan), so that an input presents
+one buffer input and a short net, and an output is driven by one buffer beside it.
 
 .. list-table::
    :header-rows: 1

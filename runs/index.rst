@@ -802,6 +802,46 @@ router's count. A dash means the stage was not reached.
      - 0
      - 3,193.8 tile, 3,033.9 top (logic)
      - ``release-1.3.rst`` (SIGNOFF PASS at both levels, also with ``--release``; every project check passing; tile 3.525 mW, top 77.29 mW; every goal of release 1.3 met)
+   * - release-1.3-rebuild
+     - both
+     - final databases from a fresh clone at 3c4a06f, 12 threads; sign-off extraction only; flat timing at a7a5a26
+     - +5.2 flat
+     - 0
+     - +6.1 flat
+     - \-
+     - \-
+     - \-
+     - ``port-budgets-1.4.rst`` (LEF as released; engine-facing slack from the target +27.3 ps setup at SS, +48.1 ps hold at FF; release 1.3's SDC looser than the target on the mismatch port)
+   * - release-1.4-a
+     - both
+     - ``make signoff`` from a fresh clone at 44df748; stopped in the top's tree stage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``port-budgets-1.4.rst`` (EST-0104 after the restitch removed a scan buffer)
+   * - release-1.4-b
+     - both
+     - ``make signoff`` from a fresh clone at 6f756c1; tile routed, top stopped in global-route repair
+     - -117.8 top (before repair)
+     - -20,884.5
+     - -76.1 top (before repair)
+     - \-
+     - \-
+     - \-
+     - ``port-budgets-1.4.rst`` (engine offset read before the wires; repair did not converge)
+   * - trial-top-1.4-c
+     - rcu_top
+     - tree stage and global route at 857b0b9 on a copy of release-1.4-b's placed top, 12 threads
+     - +5.5
+     - 0
+     - +9.7
+     - 0
+     - \-
+     - \-
+     - ``port-budgets-1.4.rst`` (offset read after the wires; repair converges; 536 hold buffers in global route against 299)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile of release 1.3, and

@@ -20,6 +20,22 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Run re
 Release 1.3 is the signed-off release (runs/release-1.3.rst); releases 1.0 to 1.2 stay as they
 were released (runs/release-1.0.rst to runs/release-1.2.rst).
 
+The current commit is not signed off. After release 1.3 the top's constraints count the budgets of
+the taps, the result port, the step stream and the mismatch port from the engine target of each
+corner wherever that is tighter than from the block's reference register, the read response lost
+its reset so that a core reset cannot change it before the APB side takes it, flat timing reports
+every engine-facing path counted from the target and fails where the block's constraints are
+looser, and `make response-reset` runs a directed bench of a core reset between a register
+acknowledge and its capture (runs/port-budgets-1.4.rst). On release 1.3's layout the engine-facing
+slack counted from the target is +27.3 ps setup at SS and +48.1 ps hold at FF, while release 1.3's
+SDC timed the mismatch port up to 48.6 ps looser than the target. No `make signoff` at the current
+commit has completed: the first build stopped on a stale-parasitics error in the top's tree stage
+(fixed), and the second was stopped in global-route repair, which chased misses of -117.8 ps made
+by reading the constraints before the wires (fixed, commit 857b0b9). A trial top at the fix closed
+global route with +5.5 ps setup and +9.7 ps hold, with 536 hold buffers against release 1.3's 299
+in that stage. The area and power goals of release 1.3 left the sign-off configurations with that
+release. The figures in the tables below are release 1.3's.
+
 Release 1.3 recovers area and power against release 1.2 with the RTL, the testbench and every
 locked limit unchanged (runs/area-power-1.3.rst). The scan chains are stitched again in clock order
 once the tree stands, hold repair keeps the margins derived in doc/plan.rst (Repair margins), each
@@ -48,9 +64,17 @@ What stays open, with its figure and cause in the records named:
   listed, not verified.
 - The SRAMs are abstract models, so power and IR near them are estimates, and no dynamic IR,
   electromigration, crosstalk or fault coverage analysis was run (doc/integration.rst).
+- The current commit has no completed `make signoff`; its layout, sign-off and project checks
+  after global route are not known (runs/port-budgets-1.4.rst).
+- The flow's session with the slow and fast corners counts the inputs' hold from the slow corner's
+  engine offset also at FF, which adds hold buffers that sign-off, with one corner a session, does
+  not ask for.
+- The engine offset is taken when the constraints are read, so repair that moves the reference
+  register's clock arrival later in a stage leaves it as it was read.
 
-The RTL is frozen at commit 054ed43 (doc/plan.rst, RTL freeze). One change was made after it, with
-its reason from the flat timing report: one hold register per tile (commit 3e1551c).
+The RTL is frozen at commit 054ed43 (doc/plan.rst, RTL freeze). Two changes were made after it,
+each with its reason in its commit: one hold register per tile (commit 3e1551c, from the flat timing
+report) and no reset on the read response (commit 0c8a103, from a report on the register crossing).
 
 ## Targets and measured results
 
@@ -85,9 +109,9 @@ records.
 | Power at TT, workload run | not specified | tile 3.52 mW; top 77.3 mW (SRAMs 39.9, tiles 28.2) | release-1.3 (power) |
 | Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -2.1 to +2.9 ps; top -1.3 to +2.7 ps; no pin check outside | release-1.3 (make view-vs-flat) |
 
-The goals of release 1.3, 5% below release 1.2, are the project's own goals in
-`signoff/rcu_tile.toml` and `signoff/rcu_top.toml`; the hold-buffer count is counted by
-scripts/hold_buffers.tcl on the routed database. All are met in run release-1.3 (commit 3c4a06f).
+The goals of release 1.3, 5% below release 1.2, were the project's own goals for that release;
+the hold-buffer count is counted by scripts/hold_buffers.tcl on the routed database. All were met in
+run release-1.3 (commit 3c4a06f), and they left the sign-off configurations with that release.
 
 | Goal (release 1.3) | Bound | Release 1.2 | Release 1.3 | State |
 |---|---|---|---|---|
@@ -119,7 +143,7 @@ with pytest. Build output goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration set: the content-stamp check, model tests, generated cases against the committed ones, the TERMS = 4 runs, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement of `rcu_tile` and synthesis of `rcu_top`, `signoff run --early` on both levels, the floorplan check of the placed tile and the placed top with its self-test on a bad input, the SLVT share, the four-state run and the flat-timing check's self-test on a small netlist |
+| `make test` | The continuous-integration set: the content-stamp check, model tests, generated cases against the committed ones, the TERMS = 4 runs, sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement of `rcu_tile` and synthesis of `rcu_top`, `signoff run --early` on both levels, the floorplan check of the placed tile and the placed top with its self-test on a bad input, the SLVT share, the four-state run, the directed bench of a core reset between a register acknowledge and its capture (`make response-reset`) and the flat-timing check's self-test on a small netlist |
 | `make model` | Tests of the reference model (`pytest model`) |
 | `make cases` | Regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | Builds the testbench with Verilator and runs the ten runs locally |
