@@ -834,12 +834,12 @@ router's count. A dash means the stage was not reached.
      - ``port-budgets-1.4.rst`` (engine offset read before the wires; repair did not converge)
    * - trial-top-1.4-c
      - rcu_top
-     - tree stage and global route at 857b0b9 on a copy of release-1.4-b's placed top, 12 threads
+     - tree stage, global and detailed route at 857b0b9 on a copy of release-1.4-b's placed top, 12 threads
      - +5.5
      - 0
      - +9.7
      - 0
-     - \-
+     - 0
      - \-
      - ``port-budgets-1.4.rst`` (offset read after the wires; repair converges; 536 hold buffers in global route against 299)
 

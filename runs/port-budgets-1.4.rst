@@ -147,8 +147,9 @@ In global route the reference register (``u_result_fold.tile_res_data[26]``) arr
 and the inputs' hold by 10.2 ps instead of the inputs' setup. Repair converged as in release 1.3's
 build, with TNS 0 after it. The cost is in hold buffers: 536 in global route against 299, on the
 inputs' hold, which the flow's two-corner session counts from the slow corner's offset also at FF.
-Its detailed route was started and did not finish before this record was written; no extraction,
-sign-off or flat timing ran on it.
+Its detailed route, run by hand at the same commit, ended with 0 violations and 0 antenna
+violations and 358,259 um of wire (release 1.3's build: 0 and 360,279 um). The closing stage,
+extraction, sign-off and flat timing did not run on it.
 
 What was not done
 =================

@@ -33,7 +33,7 @@ commit has completed: the first build stopped on a stale-parasitics error in the
 (fixed), and the second was stopped in global-route repair, which chased misses of -117.8 ps made
 by reading the constraints before the wires (fixed, commit 857b0b9). A trial top at the fix closed
 global route with +5.5 ps setup and +9.7 ps hold, with 536 hold buffers against release 1.3's 299
-in that stage. The area and power goals of release 1.3 left the sign-off configurations with that
+in that stage, and routed with no DRC violation; its closing stage and sign-off did not run. The area and power goals of release 1.3 left the sign-off configurations with that
 release. The figures in the tables below are release 1.3's.
 
 Release 1.3 recovers area and power against release 1.2 with the RTL, the testbench and every
