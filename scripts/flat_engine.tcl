@@ -11,15 +11,7 @@ source [file join $root scripts flat_read.tcl]
 # cell libraries and netlists, as the flat session reads them
 set process [dict get {slow SS typical TT fast FF} $corner]
 read_cell_libraries $process [file join $out engine_liberty]
-read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design rcu_top
-foreach index {0 1 2 3 4 5 6 7} {
-  set tile [get_cells -quiet u_tile$index]
-  if {$tile eq "" || [$tile is_leaf]} {
-    problem "u_tile$index is missing or not linked to the tile netlist"
-  }
-}
+read_flat_netlists
 read_flat_parasitics $process
 
 # chip's context, with the settings of the flat session

@@ -25,6 +25,21 @@ proc read_cell_libraries {process mended_dir} {
   read_liberty $lib_dir/fakeram_256x64.lib
 }
 
+# both levels' netlists, every tile copy linked to the hardened tile
+proc read_flat_netlists {} {
+  read_verilog $::env(TILE_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  link_design rcu_top
+  foreach index {0 1 2 3 4 5 6 7} {
+    set tile [get_cells -quiet u_tile$index]
+    if {$tile eq ""} {
+      problem "u_tile$index is missing from the top netlist"
+    } elseif {[$tile is_leaf]} {
+      problem "u_tile$index is not linked to the tile netlist"
+    }
+  }
+}
+
 proc read_parasitics {file path} {
   if {![file exists $file]} {
     problem "missing SPEF $file"

@@ -14,20 +14,8 @@ source [file join $root scripts flat_read.tcl]
 set process [dict get {slow SS typical TT fast FF} $corner]
 read_cell_libraries $process [file join $out liberty]
 
-# netlists
-read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design rcu_top
-
-# every tile copy is the hardened netlist, and every other leaf has a cell view
-foreach index {0 1 2 3 4 5 6 7} {
-  set tile [get_cells -quiet u_tile$index]
-  if {$tile eq ""} {
-    problem "u_tile$index is missing from the top netlist"
-  } elseif {[$tile is_leaf]} {
-    problem "u_tile$index is not linked to the tile netlist"
-  }
-}
+# netlists, and every other leaf has a cell view
+read_flat_netlists
 set unlinked {}
 foreach instance [get_cells -hierarchical *] {
   if {![$instance is_leaf] || [$instance liberty_cell] ne "NULL"} continue
