@@ -851,3 +851,5 @@ step, scaled down; ``rcu_top_port_strips.png`` is the northwest corner of releas
 ``rcu_top_routed_release-1.3-b.png`` are the routed tile and top of those runs, from the same step, and
 ``rcu_tile_routed_release-1.3-c.png`` and ``rcu_top_routed_release-1.3-c.png`` those of run release-1.3-c, and
 ``rcu_top_routed_trial-top-1.3-d.png`` the top of run trial-top-1.3-d.
+``rcu_top_routed_trial-top-1.4-c.png`` is the top of run trial-top-1.4-c after detailed route,
+before its closing stage and fill, drawn by the flow's image step from that database.

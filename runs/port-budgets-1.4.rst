@@ -148,7 +148,8 @@ and the inputs' hold by 10.2 ps instead of the inputs' setup. Repair converged a
 build, with TNS 0 after it. The cost is in hold buffers: 536 in global route against 299, on the
 inputs' hold, which the flow's two-corner session counts from the slow corner's offset also at FF.
 Its detailed route, run by hand at the same commit, ended with 0 violations and 0 antenna
-violations and 358,259 um of wire (release 1.3's build: 0 and 360,279 um). The closing stage,
+violations and 358,259 um of wire (release 1.3's build: 0 and 360,279 um); its picture is
+``rcu_top_routed_trial-top-1.4-c.png``. The closing stage,
 extraction, sign-off and flat timing did not run on it.
 
 What was not done
