@@ -41,13 +41,19 @@ set apb_outside [at_mean_arrival apb_pclk]
 # The engine's port registers sit at the target of each corner, so every engine-facing budget is
 # counted from the target wherever that is tighter than from the reference register. The timer takes
 # the reference's late arrival for input setup and output setup and its early arrival for input and
-# output hold, so each side is moved by its own difference. Where several corners share a session,
-# the tightest of them is kept. Before the tree the reference is the ideal edge and nothing moves.
+# output hold, so each side is moved by its own difference. Where several corners share a session
+# (the flow's), the setup sides take the slow corner's difference and the hold sides the fast
+# corner's, since an offset read at one corner is applied to every corner of the session: the slow
+# corner's hold offset applied at FF asks for hold delay that sign-off at FF does not. Hold at SS is
+# then timed in the flow with the fast corner's offset, and sign-off, one corner a session, judges
+# it with its own. Before the tree the reference is the ideal edge and nothing moves.
 # The offset is worked out in a scope of its own, so that the scripts that read this file keep their
 # own corner variables.
 set engine_shift [apply {{outside engine_file} {
   source $engine_file
   set shift {input_max 0 input_min 0 output_max 0 output_min 0}
+  set roles {}
+  set offsets {}
   set index [lsearch -exact $outside -reference_pin]
   if {$index < 0} {
     return $shift
@@ -76,15 +82,22 @@ set engine_shift [apply {{outside engine_file} {
         error "engine offset: no role for corner $corner"
       }
     }
+    lappend roles $role
     set target [dict get $engine_port_insertion $role target]
     set late_ps [sta::time_sta_ui [dict get $late [list clk $corner rise]]]
     set early_ps [sta::time_sta_ui [dict get $early [list clk $corner rise]]]
-    dict set shift input_max [expr {max([dict get $shift input_max], $target - $late_ps)}]
-    dict set shift input_min [expr {min([dict get $shift input_min], $target - $early_ps)}]
-    dict set shift output_max [expr {max([dict get $shift output_max], $late_ps - $target)}]
-    dict set shift output_min [expr {min([dict get $shift output_min], $early_ps - $target)}]
+    dict set offsets $role [dict create input_max [expr {max(0, $target - $late_ps)}] \
+      input_min [expr {min(0, $target - $early_ps)}] output_max [expr {max(0, $late_ps - $target)}] \
+      output_min [expr {min(0, $early_ps - $target)}]]
     puts [format "engine offset: %s (%s) reference %s early %.1f late %.1f target %d ps" $corner $role \
       [sta::get_full_name $reference] $early_ps $late_ps $target]
+  }
+  # setup sides from the slow corner and hold sides from the fast corner where the session has them,
+  # else the tightest of the session's corners
+  foreach {side role} {input_max slow output_max slow input_min fast output_min fast} {
+    set from [expr {$role in $roles ? [list $role] : $roles}]
+    set pick [expr {[string match *_max $side] ? "max" : "min"}]
+    dict set shift $side [tcl::mathfunc::$pick {*}[lmap r $from {dict get $offsets $r $side}]]
   }
   return $shift
 }} $core_outside [file join [file dirname [info script]] rcu_top.engine.tcl]]
