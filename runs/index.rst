@@ -842,6 +842,36 @@ router's count. A dash means the stage was not reached.
      - 0
      - \-
      - ``port-budgets-1.4.rst`` (offset read after the wires; repair converges; 536 hold buffers in global route against 299)
+   * - trial-top-1.4-c-close
+     - rcu_top
+     - closing stage, fill, GDS and ``signoff run signoff/rcu_top.toml -j 3`` at 857b0b9 on trial-top-1.4-c, by hand
+     - +16.3
+     - 0
+     - +6.6
+     - \-
+     - 0
+     - 3,081 (logic)
+     - ``port-budgets-1.4.rst`` (27 checks passed; ``levels`` and ``record`` failed, as no tile run was made in that folder)
+   * - release-1.4-c
+     - both
+     - ``make signoff`` from a fresh clone at c17f693, 12 threads; tile routed, top stopped in global-route hold repair
+     - +5.5 top (after setup repair)
+     - \-
+     - -28.9 top (hold repair stalled)
+     - 0
+     - \-
+     - \-
+     - ``port-budgets-1.4.rst`` (DPL-0036: 253 of 681 hold buffers found no site; offset of the inputs' hold taken from SS at FF)
+   * - trial-top-1.4-d
+     - both
+     - ``make signoff`` at ba3fed0 on a copy of release-1.4-c's build folder (top redone from its floorplan, tile reused), 12 threads
+     - +5.0 tile, +15.9 top, +5.0 flat
+     - 0
+     - +3.5 tile, +4.0 top
+     - 0
+     - 0
+     - 3,193.6 tile, 3,068.6 top (logic)
+     - ``port-budgets-1.4.rst`` (SIGNOFF PASS at both levels; flat timing and the engine check pass; view check fails at SS, tile view up to 3.87 ps optimistic; picture ``rcu_top_routed_trial-top-1.4-d.png``)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile of release 1.3, and

@@ -152,14 +152,164 @@ violations and 358,259 um of wire (release 1.3's build: 0 and 360,279 um); its p
 ``rcu_top_routed_trial-top-1.4-c.png``. The closing stage,
 extraction, sign-off and flat timing did not run on it.
 
+The closing stage and sign-off of trial top 1.4-c
+--------------------------------------------------
+
+On the same folder, at the same commit and with 3 threads, the closing stage (``flow/eco.tcl`` and
+``flow/eco_apply.tcl``), fill and stream were run by hand, then ``signoff run signoff/rcu_top.toml
+-j 3``. The closing stage read the engine offset from its own extraction: the reference register
+(``u_collector.u_log.entry_error[15]``) arrived at 393.1/455.4 ps at SS and 243.2/279.5 ps at FF,
+so the offset was +4.2 ps on the inputs' setup, +11.8 ps on the mismatch port's setup and -50.4 ps
+on its hold. The stage swapped 5,303 cells to RVT for power, 3 slew drivers to SLVT and put delay
+cells on 4 hold endpoints under 5 ps; its route ended with 0 violations. Setup at SS was +16.3 ps
+and hold +6.8 ps after it.
+
+The sign-off command passed 27 checks at the top, DRC, LVS, equivalence, slack (setup +16.3 ps,
+hold +6.6 ps), clocks and SDC among them, and failed two that this folder cannot pass: ``levels``,
+since no sign-off run of the tile was made in it, and ``record``, whose power of 49.10 mW lacks the
+tiles' 28.2 mW that the tile's own run supplies (recorded 77.29 mW). Cell area was 3,081 um2 and
+wire length 358,270 um. This is a trial: flat timing and the other project checks did not run on it.
+
+Run release-1.4-c
+=================
+
+Run release-1.4-c (``make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12`` from a fresh clone at
+commit c17f693) routed the tile and stopped in the top's global-route stage::
+
+    [INFO RSZ-0046] Found 456 endpoints with hold violations.
+         420 | ... | 681 | ... | -28.909 | -553.718 | u_result_fold.port_data[344]$_DFFE_PP_/D
+    [INFO DPL-0034] Detailed placement failed on the following 253 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+Its tile differs from release 1.3's (final DEF and netlist by MD5), since commit 857b0b9 reads the
+tile's constraints after the global-route estimate too. Its top's tree stage picked another
+reference register than trial-top-1.4-c's and ended at -3.2 ps setup and +7.4 ps hold with 324
+hold buffers. In global route the reference (``u_result_fold.port_data[227]``) arrived at
+468.4/539.1 ps at SS and 295.2/337.3 ps at FF. With the tightest of both corners on each side the
+offset was -24.4 ps on the inputs' hold, the slow corner's, applied at FF as well, where the fast
+corner's own is -11.2 ps. Setup repair met its margin; hold repair on the result port's inputs
+stayed at -28.9 ps after 681 buffers, and 253 of them found no site.
+
+The global-route estimate of the clock
+--------------------------------------
+
+The offset depends on the reference's absolute arrival, and global routing's estimate of the
+top's clock is late of extraction. On trial-top-1.4-c's final database, with its sign-off SS SPEF
+against the same database globally routed and estimated (``estimate_parasitics -global_routing``,
+the platform's layer RC):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - At SS
+     - sign-off SPEF
+     - global-route estimate
+   * - clk arrival at ``u_result_fold.port_data[227]``, early / late (ps)
+     - 395.4 / 458.6
+     - 457.5 / 527.2
+   * - clk arrival at ``u_result_fold.port_data[344]``, early / late (ps)
+     - 401.3 / 464.0
+     - 481.7 / 552.8
+   * - load of the net ``clock_trunk_0_clk``, 163.6 um on M4 and M5 (fF)
+     - 14.1
+     - 31.8
+   * - delay of ``clock_trunk_1`` driving it (ps)
+     - 47.1
+     - 80.3
+   * - load of all 306 clock nets / all 22,439 signal nets (fF)
+     - 3,187 / 86,187
+     - 3,529 / 93,750
+
+The trunk's wire has the same length in both and about the same resistance (3.1 and 3.2 kOhm); the
+platform's layer capacitance, a correlation taken on other designs, gives 2.3 times the load that
+the kit's extraction gives for that wire along the top's empty west edge. The estimate puts these
+registers 62 to 89 ps late and spreads the two by 25.6 ps where extraction spreads them by 5.4 ps, so the offset that global route reads differs from the
+one that sign-off reads (-24.4 ps on the inputs' hold at global route, 0 at extraction in
+trial-top-1.4-c). The estimate is left as the platform gives it: a layer capacitance of the flow's
+own would move every net's estimate, and no measurement was made of its effect on the signal
+nets' repair.
+
+What changed after it
+---------------------
+
+Commit ba3fed0 takes each side's offset in a session with several corners from the corner at which
+the flow times that side: the inputs' and the mismatch port's setup from the slow corner, their
+hold from the fast corner. In run release-1.4-c's global route that makes the inputs' hold offset
+-11.2 ps in place of -24.4 ps. It also removes the fast corner's input-setup offset from the slow
+corner's setup: on a small netlist with both corners loaded the input-setup offset is +64.8 ps
+(slow) where the tightest was +96.0 ps (fast). Sessions with one corner (sign-off, flat timing,
+hand-off) keep their own corner's offsets as before. Hold at SS is timed in the flow with the fast
+corner's offset, which is less negative than the slow corner's where the reference is early of
+the target, and only sign-off judges it with its own.
+
+Trial top 1.4-d
+===============
+
+Run trial-top-1.4-d was ``make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12`` in a clone at commit
+ba3fed0 on a copy of run release-1.4-c's build folder. The content stamps redid the top from its
+floorplan, since its SDC had changed, and left the tile as release-1.4-c built it; sign-off and the
+project checks ran on both levels. It is not a release build, since the build folder was not empty.
+
+* Tree stage: with the fast corner's hold offsets the mismatch port's hold offset was -70.4 ps in
+  place of -103.2 ps, and repair put in 295 hold buffers (release-1.4-c: 324); -3.2 ps setup and
+  +9.2 ps hold after it.
+* Global route: the reference (``u_result_fold.port_data[227]``) arrived at 468.4/539.1 ps at SS
+  and 295.3/337.3 ps at FF as in release-1.4-c, and the offset was -11.3 ps on the inputs' hold
+  and +95.1 ps on the mismatch port's setup. Before repair +10.2 ps setup and -43.7 ps hold; hold
+  repair put in 449 buffers, and 53 more on the rerouted wires; the stage ended at +7.5 ps setup
+  and +1.7 ps hold, TNS 0, overflow 0 (trial-top-1.4-c: 536 hold buffers, release 1.3: 299).
+* Detailed route: 0 violations, 0 antenna violations, 358,622 um of wire.
+* Closing stage: the offset from its extraction was 0 on the inputs and +39.2/-24.8 ps on the
+  mismatch port's setup and hold (reference ``u_core_regs.command_wdata[12]``, 418.6/483.2 ps at
+  SS). It swapped 5,484 cells to RVT for power and 2 slew drivers to SLVT, and put 12 delay cells
+  on 10 hold endpoints under 5 ps; +15.9 ps setup and +4.0 ps hold after it, 358,637 um of wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/rcu_tile.toml --record``
+     - SIGNOFF PASS, 26 checks passed: setup +5.0 ps, hold +3.5 ps, cell area 3,193.6 um2, power
+       3.523 mW, 134,090 um of wire
+   * - ``signoff run signoff/rcu_top.toml --record``
+     - SIGNOFF PASS, 28 checks passed, ``levels`` and DRC among them: setup +15.9 ps, hold +4.0 ps,
+       cell area 3,068.6 um2, power 77.29 mW, 358,640 um of wire
+   * - flat timing
+     - FLAT TIMING PASS: setup +5.0 ps at SS; 485.5 ps insertion and 59.3 ps skew at SS; 619 engine
+       port registers at 428.5 to 469.1 ps at SS, within 50 ps of the target. Counted from the
+       target, engine-facing setup +15.9 ps at SS (``mis_cols[30]``) and hold +30.8 ps at FF
+       (``res_data[82]``); the block's SDC is nowhere looser than the target
+   * - IR sum, SLVT share, scan shift, netlist bench, four-state, self-tests
+     - PASS: SLVT 0.597% (tile) and 0.009% (top); 54 chains shift; holds, results and workload on the
+       routed netlists; 196 cycles with no unknown control output; each self-test fails on its
+       broken copy
+   * - view against flat
+     - VIEW VS FLAT FAIL, at SS only: the tile's view is optimistic by more than 3 ps at 17 setup and
+       11 hold pin checks in func mode and 17 and 13 in shift mode, worst +3.87 ps (hold of
+       ``u_tile2/rev_row[2]``); the top's at ``scan_out[47]`` (+3.69 ps) and ``scan_out[39]``
+       (+3.17 ps) in shift mode. Every check at TT and FF lies inside the bound. Its self-test
+       failed on views shifted by 20 ps, as it must. The cause was not traced; the item is listed
+       in ``signoff/pending``
+   * - ``make signoff``
+     - exit status 2, from the view check
+
+Its routed top is ``rcu_top_routed_trial-top-1.4-d.png``, the image step's picture scaled down.
+
 What was not done
 =================
 
-- No ``make signoff`` at the current commit has completed, so neither level is signed off with
-  these changes, and no release was made from them.
-- The flow's session with the slow and fast corners keeps the tighter offset of the two on each
-  side. On the inputs' hold this is the slow corner's, which over-constrains FF; sign-off, flat
-  timing and hand-off load one corner a session and are exact.
+- No ``make signoff`` from an empty build folder has passed at the current commit, so no release
+  was made. Run trial-top-1.4-d passed the sign-off command at both levels on a reused build
+  folder, and failed the view check at SS.
+- The view check's miss at SS was not traced: whether the tile's view or flat timing moved with
+  the new tile, and why only the slow corner, is not known.
+- The flow's session with the slow and fast corners times hold at SS with the fast corner's
+  offset; only sign-off, one corner a session, judges it with the slow corner's.
+- Global routing's estimate of the top's clock arrivals is 62 to 89 ps late of extraction at SS
+  (above), so the flow's global-route stage reads an offset that sign-off does not.
 - The offset is taken once, when the SDC is read; the flow stages after global route read the
   SDC after their extraction, and those before it now after their estimates, but repair that moves
   the reference register's clock arrival leaves the offset as it was read.

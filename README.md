@@ -30,11 +30,21 @@ acknowledge and its capture (runs/port-budgets-1.4.rst). On release 1.3's layout
 slack counted from the target is +27.3 ps setup at SS and +48.1 ps hold at FF, while release 1.3's
 SDC timed the mismatch port up to 48.6 ps looser than the target. No `make signoff` at the current
 commit has completed: the first build stopped on a stale-parasitics error in the top's tree stage
-(fixed), and the second was stopped in global-route repair, which chased misses of -117.8 ps made
-by reading the constraints before the wires (fixed, commit 857b0b9). A trial top at the fix closed
-global route with +5.5 ps setup and +9.7 ps hold, with 536 hold buffers against release 1.3's 299
-in that stage, and routed with no DRC violation; its closing stage and sign-off did not run. The area and power goals of release 1.3 left the sign-off configurations with that
-release. The figures in the tables below are release 1.3's.
+(fixed), the second was stopped in global-route repair, which chased misses of -117.8 ps made by
+reading the constraints before the wires (fixed, commit 857b0b9), and the third (run
+release-1.4-c, commit c17f693) stopped in the top's global-route hold repair, where 253 of 681
+hold buffers on the result port's inputs found no site. That build's flow session timed FF hold
+with the slow corner's engine offset; since commit ba3fed0 a session with several corners takes the
+setup offsets from the slow corner and the hold offsets from the fast one. A trial top at 857b0b9,
+from an earlier build's placement, closed global route, routed clean and passed the sign-off
+command's checks at the top but the two that need the tile's own run in its folder (+16.3 ps setup,
++6.6 ps hold). Run trial-top-1.4-d, `make signoff` at ba3fed0 on a copy of release-1.4-c's build
+folder (not empty, so not a release build), passed the sign-off command at both levels (tile +5.0 ps
+setup, +3.5 ps hold; top +15.9 ps and +4.0 ps) and every project check but the view check, whose
+tile view is up to 3.87 ps optimistic at SS against the bound of 3 ps (listed in
+`signoff/pending`). Flat timing passed, with the engine-facing paths counted from the target at
++15.9 ps setup at SS and +30.8 ps hold at FF. The area and power goals of release 1.3 left the sign-off
+configurations with that release. The figures in the tables below are release 1.3's.
 
 Release 1.3 recovers area and power against release 1.2 with the RTL, the testbench and every
 locked limit unchanged (runs/area-power-1.3.rst). The scan chains are stitched again in clock order
@@ -64,11 +74,16 @@ What stays open, with its figure and cause in the records named:
   listed, not verified.
 - The SRAMs are abstract models, so power and IR near them are estimates, and no dynamic IR,
   electromigration, crosstalk or fault coverage analysis was run (doc/integration.rst).
-- The current commit has no completed `make signoff`; its layout, sign-off and project checks
-  after global route are not known (runs/port-budgets-1.4.rst).
-- The flow's session with the slow and fast corners counts the inputs' hold from the slow corner's
-  engine offset also at FF, which adds hold buffers that sign-off, with one corner a session, does
-  not ask for.
+- The current commit has no `make signoff` from an empty build folder. On a copy of run
+  release-1.4-c's build folder (run trial-top-1.4-d) the view check failed at SS on the tile's view,
+  up to 3.87 ps optimistic, and on two of the top's scan outputs; the cause was not traced
+  (runs/port-budgets-1.4.rst, `signoff/pending`).
+- The flow's session with the slow and fast corners times hold at SS with the fast corner's engine
+  offset; only sign-off, one corner a session, judges SS hold with the slow corner's.
+- Global routing's estimate of the top's clock arrivals is 62 to 89 ps late of extraction at SS
+  (the platform's layer capacitance on the clock trunk along the top's west edge is 2.3 times the
+  extracted), so the global-route stage reads an engine offset that sign-off does not
+  (runs/port-budgets-1.4.rst).
 - The engine offset is taken when the constraints are read, so repair that moves the reference
   register's clock arrival later in a stage leaves it as it was read.
 
