@@ -28,8 +28,8 @@ every engine-facing path counted from the target and fails where the block's con
 looser, and `make response-reset` runs a directed bench of a core reset between a register
 acknowledge and its capture (runs/port-budgets-1.4.rst). On release 1.3's layout the engine-facing
 slack counted from the target is +27.3 ps setup at SS and +48.1 ps hold at FF, while release 1.3's
-SDC timed the mismatch port up to 48.6 ps looser than the target. No `make signoff` at the current
-commit has completed: the first build stopped on a stale-parasitics error in the top's tree stage
+SDC timed the mismatch port up to 48.6 ps looser than the target. No `make signoff` from an empty
+build folder has passed at the current commit: the first build stopped on a stale-parasitics error in the top's tree stage
 (fixed), the second was stopped in global-route repair, which chased misses of -117.8 ps made by
 reading the constraints before the wires (fixed, commit 857b0b9), and the third (run
 release-1.4-c, commit c17f693) stopped in the top's global-route hold repair, where 253 of 681
