@@ -224,9 +224,9 @@ the platform's layer RC):
 The trunk's wire has the same length in both and about the same resistance (3.1 and 3.2 kOhm); the
 platform's layer capacitance, a correlation taken on other designs, gives 2.3 times the load that
 the kit's extraction gives for that wire along the top's empty west edge. The estimate puts these
-registers 62 to 89 ps late and spreads the two by 25.6 ps where extraction spreads them by 5.4 ps, so the offset that global route reads differs from the
-one that sign-off reads (-24.4 ps on the inputs' hold at global route, 0 at extraction in
-trial-top-1.4-c). The estimate is left as the platform gives it: a layer capacitance of the flow's
+registers 62 to 89 ps late and spreads the two by 25.6 ps where extraction spreads them by 5.4 ps,
+so the offset that global route reads differs from the one that sign-off reads (-24.4 ps on the
+inputs' hold at global route, 0 at extraction in trial-top-1.4-c). The estimate is left as the platform gives it: a layer capacitance of the flow's
 own would move every net's estimate, and no measurement was made of its effect on the signal
 nets' repair.
 

@@ -29,8 +29,8 @@ looser, and `make response-reset` runs a directed bench of a core reset between 
 acknowledge and its capture (runs/port-budgets-1.4.rst). On release 1.3's layout the engine-facing
 slack counted from the target is +27.3 ps setup at SS and +48.1 ps hold at FF, while release 1.3's
 SDC timed the mismatch port up to 48.6 ps looser than the target. No `make signoff` from an empty
-build folder has passed at the current commit: the first build stopped on a stale-parasitics error in the top's tree stage
-(fixed), the second was stopped in global-route repair, which chased misses of -117.8 ps made by
+build folder has passed at the current commit: the first build stopped on a stale-parasitics
+error in the top's tree stage (fixed), the second was stopped in global-route repair, which chased misses of -117.8 ps made by
 reading the constraints before the wires (fixed, commit 857b0b9), and the third (run
 release-1.4-c, commit c17f693) stopped in the top's global-route hold repair, where 253 of 681
 hold buffers on the result port's inputs found no site. That build's flow session timed FF hold
@@ -43,8 +43,8 @@ folder (not empty, so not a release build), passed the sign-off command at both 
 setup, +3.5 ps hold; top +15.9 ps and +4.0 ps) and every project check but the view check, whose
 tile view is up to 3.87 ps optimistic at SS against the bound of 3 ps (listed in
 `signoff/pending`). Flat timing passed, with the engine-facing paths counted from the target at
-+15.9 ps setup at SS and +30.8 ps hold at FF. The area and power goals of release 1.3 left the sign-off
-configurations with that release. The figures in the tables below are release 1.3's.
++15.9 ps setup at SS and +30.8 ps hold at FF. The area and power goals of release 1.3 left the
+sign-off configurations with that release. The figures in the tables below are release 1.3's.
 
 Release 1.3 recovers area and power against release 1.2 with the RTL, the testbench and every
 locked limit unchanged (runs/area-power-1.3.rst). The scan chains are stitched again in clock order
