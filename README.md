@@ -17,8 +17,9 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Run re
 
 ## Status
 
-Release 1.4 is the signed-off release (runs/release-1.4.rst); releases 1.0 to 1.3 stay as they
-were released (runs/release-1.0.rst to runs/release-1.3.rst).
+Release 1.4 is the current release. It is not signed off, since its view check failed at SS
+(`signoff/pending`). Its record is runs/release-1.4.rst; releases 1.0 to 1.3 stay as they were
+released (runs/release-1.0.rst to runs/release-1.3.rst).
 
 Release 1.4 counts the budgets of the taps, the result port, the step stream and the mismatch port
 from the engine target of each corner wherever that is tighter than from the block's reference
@@ -82,7 +83,8 @@ report) and no reset on the read response (commit 0c8a103, from a report on the 
 
 ## Targets and measured results
 
-The figures are those of release 1.4, the last signed-off release: the `make signoff` run at
+The figures are those of release 1.4, the current release, which is not signed off, since its view
+check failed at SS (`signoff/pending`): the `make signoff` run at
 commit a026122 with `FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder in a fresh
 clone (run release-1.4, runs/release-1.4.rst), and the `--release` runs on that build at commit
 50d456d. Run names are rows of runs/index.rst; the figures of earlier releases are in their
