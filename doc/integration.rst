@@ -304,11 +304,11 @@ less slack through the view than flat, and at most 3 ps more, on every setup and
   tiles' registers are hidden in their views.
 * Reconvergence credit is off in both sessions, as it is when the views are written.
 
-The figures below come from the view check of run release-1.2 (runs/release-1.2.rst), on its
-layouts and the sign-off command's SPEF. A difference is view minus flat, so a positive one is optimistic. The first table of a level gives, for each group of
-pins, the lowest and the highest difference at the group's worst pin over the six corners and
-modes, and the number of pin checks outside the bound in all of them. The second gives the same by
-corner and mode. ``build/checks/view_vs_flat/summary.tsv`` holds every group at every corner and
+The figures below come from the view check of run release-1.5 (runs/release-1.5.rst), on its
+layouts and the sign-off command's SPEF. A difference is view minus flat, so a positive one is
+optimistic. The first table of a level gives, for each group of pins, the lowest and the highest
+difference at the group's worst pin over the six corners and modes, and the number of pin checks
+outside the bound in all of them. The second gives the same by corner and mode. ``build/checks/view_vs_flat/summary.tsv`` holds every group at every corner and
 mode, and ``scripts/view_tables.py`` prints the tables from it.
 
 Release 1.1's views (run view-vs-flat-c) held the tile within -0.9 and +1.9 ps and missed the bound
@@ -333,10 +333,10 @@ In release 1.4 (run release-1.4) the same error came from the tile's own clock p
 buffer stood at the tile's centre with its input on the port's net, 38 um from the pin, and the
 tile's view read its clock 2.0 to 3.1 ps late of flat timing (median over the pins), so that at SS
 58 of the tile's pin checks and 2 of the top's ``scan_out`` hold checks lay over the bound, the worst
-at +3.87 ps (``signoff/pending``). Main now puts a buffer at the tile's clock pin as well; read
-inside release 1.4's top, that tile's SS view lay within -0.86 and +1.17 ps in functional mode
-(runs/port-budgets-1.4.rst), but no layout with it is signed off. The tables below stay release
-1.2's.
+at +3.87 ps. Since release 1.5 a buffer at the tile's clock pin drives the root buffer, so that the
+pin's net is a stub, and in release 1.5 the tile's view lies within -0.17 and +2.25 ps of flat
+timing and the top's within -0.88 and +2.19 ps, every pin check inside the bound (the tables
+below).
 
 ``rcu_tile`` (eight copies, 1,672 pins):
 
@@ -350,44 +350,44 @@ inside release 1.4's top, that tile's SS view lay within -0.86 and +1.17 ps in f
      - Pin checks outside
 
    * - ``bload_*``
-     - +0.5 to +1.0
-     - -0.6 to +0.0
+     - +0.1 to +0.4
+     - +0.1 to +0.2
      - none
    * - ``cev_*``
-     - -0.5 to +0.9
-     - +0.4 to +1.1
+     - +0.2 to +1.2
+     - -0.1 to +1.0
      - none
    * - ``hold``
-     - +0.6 to +0.8
-     - -0.8 to -0.6
+     - +0.0 to +0.1
+     - -0.1 to +0.0
      - none
    * - ``parity_error``
-     - -0.5 to -0.1
-     - +0.5 to +1.2
+     - +0.1 to +0.3
+     - -0.1 to +1.0
      - none
    * - ``res_*``
-     - +0.6 to +1.0
-     - -0.7 to -0.4
+     - -0.0 to +0.4
+     - +0.0 to +0.2
      - none
    * - ``rev_*``
-     - -0.5 to +0.6
-     - +0.3 to +1.0
+     - +0.2 to +1.7
+     - -0.2 to +1.4
      - none
    * - ``rst``
-     - +0.6 to +0.9
-     - -0.7 to -0.6
+     - -0.1 to +0.2
+     - -0.0 to +0.1
      - none
    * - ``step_*``
-     - +0.5 to +0.9
-     - -0.7 to +0.1
+     - -0.1 to +0.4
+     - +0.0 to +0.2
      - none
    * - ``scan_in``
-     - +0.7 to +0.9
-     - -0.5 to -0.3
+     - -0.0 to +0.2
+     - +0.1 to +0.2
      - none
    * - ``scan_out``
-     - +0.8 to +1.9
-     - +0.6 to +1.1
+     - +1.0 to +2.2
+     - -0.0 to +0.6
      - none
 
 .. list-table::
@@ -402,33 +402,33 @@ inside release 1.4's top, that tile's SS view lay within -0.86 and +1.17 ps in f
 
    * - SS
      - func
-     - -0.5 to +0.9
-     - -0.8 to +1.2
+     - +0.0 to +0.7
+     - -0.1 to +1.4
      - none
    * - SS
      - shift
-     - -0.5 to +0.9
-     - -0.8 to +1.2
+     - +0.0 to +1.0
+     - -0.1 to +1.4
      - none
    * - TT
      - func
-     - -0.5 to +1.0
-     - -0.7 to +0.6
+     - -0.1 to +1.5
+     - -0.1 to +0.6
      - none
    * - TT
      - shift
-     - -0.5 to +1.4
-     - -0.7 to +0.8
+     - -0.1 to +2.0
+     - -0.1 to +0.6
      - none
    * - FF
      - func
-     - -0.4 to +0.9
-     - -0.6 to +0.5
+     - -0.1 to +1.7
+     - -0.2 to +0.2
      - none
    * - FF
      - shift
-     - -0.4 to +1.9
-     - -0.6 to +0.6
+     - -0.1 to +2.2
+     - -0.2 to +0.2
      - none
 
 ``rcu_top`` (772 ports):
@@ -443,44 +443,44 @@ inside release 1.4's top, that tile's SS view lay within -0.86 and +1.17 ps in f
      - Pin checks outside
 
    * - ``a_*``
-     - +1.2 to +1.8
-     - -2.3 to -1.5
+     - -0.0 to +0.0
+     - -0.1 to -0.0
      - none
    * - APB inputs
-     - +0.7 to +1.0
-     - -1.3 to -0.9
+     - +0.4 to +0.7
+     - -0.8 to -0.6
      - none
    * - APB outputs, ``irq``
-     - -1.4 to -1.0
-     - +0.8 to +1.0
+     - -0.9 to -0.6
+     - +0.5 to +0.7
      - none
    * - ``rst_n``, ``apb_presetn``
-     - -0.1 to +0.0
+     - -0.1 to -0.0
      - \-
      - none
    * - ``b_*``
-     - +1.2 to +1.8
-     - -2.3 to -1.5
+     - -0.0 to +0.0
+     - -0.1 to -0.0
      - none
    * - ``mis_*``
-     - -2.6 to -1.6
-     - +1.2 to +2.1
+     - -0.4 to +0.0
+     - +0.0 to +0.3
      - none
    * - ``res_*``
-     - +1.1 to +1.9
-     - -2.3 to -1.5
+     - -0.1 to +0.0
+     - -0.1 to +0.0
      - none
    * - ``step_*``
-     - +1.2 to +1.8
-     - -2.3 to -1.5
+     - -0.0 to +0.1
+     - -0.1 to -0.0
      - none
    * - ``scan_in``
-     - +1.9 to +2.5
-     - -1.3 to -0.9
+     - +0.4 to +0.6
+     - +0.0 to +0.2
      - none
    * - ``scan_out``
-     - -1.4 to +0.3
-     - +1.8 to +2.9
+     - +0.9 to +2.2
+     - +0.5 to +0.7
      - none
 
 .. list-table::
@@ -495,33 +495,33 @@ inside release 1.4's top, that tile's SS view lay within -0.86 and +1.17 ps in f
 
    * - SS
      - func
-     - -2.6 to +1.9
-     - -2.3 to +2.1
+     - -0.9 to +0.7
+     - -0.8 to +0.7
      - none
    * - SS
      - shift
-     - -2.6 to +2.5
-     - -2.3 to +2.9
+     - -0.9 to +0.9
+     - -0.8 to +0.7
      - none
    * - TT
      - func
-     - -2.3 to +1.6
-     - -2.0 to +1.9
+     - -0.8 to +0.5
+     - -0.7 to +0.6
      - none
    * - TT
      - shift
-     - -2.3 to +2.4
-     - -2.0 to +2.5
+     - -0.8 to +1.9
+     - -0.7 to +0.6
      - none
    * - FF
      - func
-     - -1.8 to +1.2
-     - -1.5 to +1.5
+     - -0.6 to +0.4
+     - -0.6 to +0.5
      - none
    * - FF
      - shift
-     - -1.8 to +1.9
-     - -1.5 to +1.8
+     - -0.6 to +2.2
+     - -0.6 to +0.5
      - none
 
 What a view leaves out

@@ -901,7 +901,17 @@ router's count. A dash means the stage was not reached.
      - 0
      - \-
      - \-
-     - ``port-budgets-1.4.rst`` (second round: 625 nets held, 51 hold buffers, all legalized; detailed route not run)
+     - ``port-budgets-1.4.rst`` (second round: 625 nets held, 51 hold buffers, all legalized; detailed route and the closing stage then run by hand with 0 violations, not signed off)
+   * - release-1.5
+     - both
+     - ``make signoff`` from an empty build folder at 90d1ecd (a buffer at the tile's clock pin; the top's second hold round with the input nets held), 12 threads
+     - +5.1 tile, +16.5 top, +5.1 flat
+     - 0
+     - +5.9 tile, +7.6 top
+     - 0
+     - 0
+     - 3,195.0 tile, 3,071.6 top (logic)
+     - ``release-1.5.rst`` (release 1.5: SIGNOFF PASS at both levels, also with ``--release``; every project check passes, the view check within -0.88 and +2.25 ps; ``make signoff`` exit 0)
 
 The pictures of the placed levels are ``rcu_top_placed.png`` and ``rcu_tile_placed.png``, drawn by
 the flow's picture step from the placed databases. ``rcu_tile_routed.png`` is the routed tile of release 1.4, and
@@ -913,3 +923,5 @@ step, scaled down; ``rcu_top_port_strips.png`` is the northwest corner of releas
 ``rcu_top_routed_trial-top-1.3-d.png`` the top of run trial-top-1.3-d.
 ``rcu_top_routed_trial-top-1.4-c.png`` is the top of run trial-top-1.4-c after detailed route,
 before its closing stage and fill, drawn by the flow's image step from that database.
+``rcu_top_routed_release-1.5.png`` and ``rcu_tile_routed_release-1.5.png`` are the routed top and
+tile of release 1.5 (run release-1.5), from the flow's image step, scaled down.

@@ -397,15 +397,16 @@ alone, at 12 threads, on a copy of run tile-clock-port-a's top tree-stage databa
 * The stage ended at -1.83 ps setup (``u_replay.u_sequencer.b_read_address[5]``, the only endpoint
   under 0; the next +2.35 ps), TNS -1.83 ps, overflow 0.
 
-Detailed routing and the stages after it were not run on this database before the stop, so the
-change is judged at global route only.
+On the same copy, detailed routing (0 violations, 0 antenna violations) and the closing stage (0
+violations after its own detailed route) were then run by hand, from 09:04 to 09:33; no fill, GDS
+or sign-off followed there. The change was built in full and signed off in release 1.5
+(runs/release-1.5.rst).
 
 What was not done
 =================
 
 - Release 1.4 carries the view check's miss at SS. Its mend, the buffer at the tile's clock pin, is
-  on main but in no signed-off layout: its one build stopped in the top's global route, and the
-  change that got that stage through was run on that stage alone.
+  in release 1.5 with the change to the top's global route (runs/release-1.5.rst).
 - The flow's session with the slow and fast corners times hold at SS with the fast corner's
   offset; only sign-off, one corner a session, judges it with the slow corner's.
 - Global routing's estimate of the top's clock arrivals is 62 to 89 ps late of extraction at SS

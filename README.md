@@ -8,7 +8,7 @@ that the engine can squash the write-back. INT8 and MXFP8 (E4M3 with E8M0 scales
 built on ASAP7 at 1.06 GHz (943 ps) as eight hardened tiles (`rcu_tile`, four lanes of eight 7x7
 mod-127 multipliers each) and a top level (`rcu_top`) with eight 256x64 SRAMs.
 
-![rcu_top routed](runs/rcu_top_routed.png)
+![rcu_top routed](runs/rcu_top_routed_release-1.5.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and cycle rules are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst)
@@ -17,35 +17,27 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Run re
 
 ## Status
 
-Release 1.4 is the current release. It is not signed off, since its view check failed at SS
-(`signoff/pending`). Its record is runs/release-1.4.rst; releases 1.0 to 1.3 stay as they were
-released (runs/release-1.0.rst to runs/release-1.3.rst).
+Release 1.5 is the current release and is signed off: its `make signoff` from an empty build folder
+gave SIGNOFF PASS at both levels and passed every project check (runs/release-1.5.rst). Release 1.4
+is not signed off, since its view check failed at SS. Releases 1.0 to 1.4 stay as they were
+released (runs/release-1.0.rst to runs/release-1.4.rst).
 
-Release 1.4 counts the budgets of the taps, the result port, the step stream and the mismatch port
-from the engine target of each corner wherever that is tighter than from the block's reference
-register, in the sign-off, flow and hand-off constraints and in flat timing; flat timing reports
-every engine-facing path counted from the target and fails where one misses or where the block's
-constraints are looser; the read response lost its reset, so that a core reset cannot change it
+The budgets of the taps, the result port, the step stream and the mismatch port count from the
+engine target of each corner wherever that is tighter than from the block's reference register, in
+the sign-off, flow and hand-off constraints and in flat timing; flat timing reports every
+engine-facing path counted from the target and fails where one misses or where the block's
+constraints are looser; the read response has no reset, so that a core reset cannot change it
 before the APB side takes it, and `make response-reset` runs a directed bench of a core reset
-between a register acknowledge and its capture (runs/port-budgets-1.4.rst). Its build (run
-release-1.4, `make signoff` from an empty build folder at commit a026122) passed the sign-off
-command at both levels (tile +5.0 ps setup, +3.5 ps hold; top +15.9 ps and +4.0 ps) and every
-project check but the view check, which fails at SS: the tile's view is up to 3.87 ps optimistic
-against the bound of 3 ps, and the top's view of two scan outputs up to 3.69 ps (listed in
-`signoff/pending`), so `make signoff` exited 2. Counted from the target, the engine-facing paths
-have +15.9 ps of setup at SS and +30.8 ps of hold at FF; on release 1.3's layout they had +27.3 ps
-and +48.1 ps, while release 1.3's constraints timed the mismatch port up to 48.6 ps looser than the
-target.
+between a register acknowledge and its capture (runs/port-budgets-1.4.rst). The tile's root clock
+buffer takes its input from a buffer at the tile's clock pin (`flow/cts.tcl`), so that the tile's
+views hold the 38 um wire to its centre as an internal net, and the second hold-repair round of the
+top's global route leaves the nets from the input port buffers alone (`flow/route.tcl`).
 
-The current commit is not signed off. After release 1.4 the tile's root clock buffer takes its input
-from a buffer at the tile's clock pin (`flow/cts.tcl`), since the view held the 38 um port net as
-lumped capacitance and arc delay, which was the cause of the view check's miss. With it the tile's
-SS view, read in functional mode inside release 1.4's routed top, lay within -0.86 and +1.17 ps of
-flat timing, but its one build (run tile-clock-port-a) stopped in the top's global route, where 17
-hold buffers of a second repair round found no site. Since commit 7767446 that round leaves the nets
-from the input port buffers alone; on a copy of that build's tree-stage database the stage then
-ended with hold met, setup -1.83 ps at one endpoint and no overflow (run groute-held-inputs), and
-no stage after it was run (runs/port-budgets-1.4.rst).
+Release 1.5's build (run release-1.5, `make signoff` from an empty build folder at commit 90d1ecd)
+passed the sign-off command at both levels (tile +5.1 ps setup, +5.9 ps hold; top +16.5 ps and
++7.6 ps) and every project check, with the timing views within -0.88 and +2.25 ps of flat timing.
+Counted from the target, the engine-facing paths have +40.6 ps of setup at SS and +42.3 ps of hold
+at FF. No flow input has changed since commit 90d1ecd.
 
 The mutants that survive the benches are argued in doc/design_review.rst (rows M1 to M4).
 
@@ -62,12 +54,11 @@ What stays open, with its figure and cause in the records named:
   listed, not verified.
 - The SRAMs are abstract models, so power and IR near them are estimates, and no dynamic IR,
   electromigration, crosstalk or fault coverage analysis was run (doc/integration.rst).
-- Release 1.4's timing views are optimistic by more than the 3 ps bound at SS (tile up to
-  3.87 ps, top's `scan_out` up to 3.69 ps; `signoff/pending`). The mend is on main, whose one build
-  stopped in the top's global route: the second hold-repair round put 17 buffers over the north
-  tiles, halfway along input nets from the north edge to the band, and the resizer's own
-  legalization, within 27 um, found no row for them (runs/port-budgets-1.4.rst). The change that
-  holds those nets in that round was judged at global route only.
+- The closing stage's own final report, in the flow's session with the slow and fast corners,
+  reads -6.93 ps of hold at one SRAM address pin, where sign-off and flat timing read every hold
+  check met; the difference was not traced (runs/release-1.5.rst).
+- The top's tree stage ends its setup repair at -59.2 ps on the result port's registers, which
+  global route then meets; that figure was not traced (runs/release-1.5.rst).
 - The flow's session with the slow and fast corners times hold at SS with the fast corner's engine
   offset; only sign-off, one corner a session, judges SS hold with the slow corner's.
 - Global routing's estimate of the top's clock arrivals is 62 to 89 ps late of extraction at SS
@@ -83,37 +74,36 @@ report) and no reset on the read response (commit 0c8a103, from a report on the 
 
 ## Targets and measured results
 
-The figures are those of release 1.4, the current release, which is not signed off, since its view
-check failed at SS (`signoff/pending`): the `make signoff` run at
-commit a026122 with `FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder in a fresh
-clone (run release-1.4, runs/release-1.4.rst), and the `--release` runs on that build at commit
-50d456d. Run names are rows of runs/index.rst; the figures of earlier releases are in their
+The figures are those of release 1.5, the current release, which is signed off: the `make signoff`
+run at commit 90d1ecd with `FLOW_THREADS=12` and `SIGNOFF_THREADS=12` from an empty build folder in
+a fresh clone (run release-1.5, runs/release-1.5.rst), and the `--release` runs on that build at
+commit 9b84ba0. Run names are rows of runs/index.rst; the figures of earlier releases are in their
 records.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 32 products per term per cycle | 32.0 | release-1.4 (bench on RTL), scripts/netlist_bench.sh on the routed netlists |
-| Mismatch latency, no contention | at most 16 cycles | 10, with and without holds | release-1.4 (bench), scripts/netlist_bench.sh on the routed netlists |
-| Hold response | 1 cycle | 1 | release-1.4 (bench), scripts/netlist_bench.sh on the routed netlists |
-| Setup at SS, 943 ps, OCV 5%, 28 ps | slack >= 0 | tile +5.0 ps; top +15.9 ps; flat +5.0 ps | release-1.4 (sign-off, flat timing) |
-| Hold at SS, TT and FF | slack >= 0 | tile +3.5 ps; top +4.0 ps; flat +3.5 ps (func and shift, FF) | release-1.4 (sign-off, flat timing) |
-| Insertion from the corner pin | at most 600 ps | 485.5 ps at SS, 374.6 ps at TT, 310.4 ps at FF | release-1.4 (flat timing) |
-| Skew, flat | at most 100 ps | 59.3 ps at SS, 51.1 ps at TT, 47.8 ps at FF | release-1.4 (flat timing) |
-| Engine port registers | target 444/342/284 ps +- 50 ps | 428.5 to 469.1 ps at SS, 323.6 to 362.7 ps at TT, 262.7 to 301.1 ps at FF | release-1.4 (flat timing), target in doc/integration.rst |
-| Clock slew at TT | at most 60 ps | tile 39.7 ps; top 43.1 ps | release-1.4 (sign-off) |
-| SLVT share | at most 35% | tile 0.60%, top 0.01% | release-1.4 (make slvt-final) |
-| Tile utilization | 58% | 58% at the floorplan, 60.6% placed with the tree and repair | floorplan check, release-1.4 (sign-off) |
-| Die area (outline goals) | tile 5,690 um2, top 79,300 um2 | tile 5,626.7 um2; top 78,545 um2 | release-1.4 (sign-off) |
-| Channels between tiles | at most 12 um | 6.46 and 6.50 um | release-1.4 (make rcu_top-check) |
-| Outline aspect | about 1.3 | 319.68 x 245.70 um, 1.301 | release-1.4 (make rcu_top-check) |
-| Port buffers | one at each signal pin of the top, within 5 um | 753 on the placed top and 754 on the final top with the clk pin's first clock buffer, the farthest 1.22 um from its pin; no other cell in the strips | release-1.4 (make rcu_top-check and rcu_top-final-check) |
-| Scan chains | at most 700 flops | tile 6 x 508/509; top 5 x 629/630 (clk) and 1 x 85 (apb_pclk); all 54 shift through the routed netlists | release-1.4 (scan), scripts/scan_shift.sh |
-| Static IR drop | 3% per rail (0.3% tile, 2.7% top) | tile 0.212% / 0.197%; top 1.527% / 1.439%; sum 1.739% / 1.636% | release-1.4 (ir), scripts/ir_sum.py |
-| Coverage | 90% lines and branches | top 99.6% of lines, 99.3% of branches; tile 100% and 100% | release-1.4 (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | release-1.4 (mutants, `--release`) |
-| Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (22,114 placed); top 17,415 (22,888 placed) | release-1.4 (size) |
-| Power at TT, workload run | not specified | tile 3.52 mW; top 77.3 mW (SRAMs 39.9, tiles 28.2) | release-1.4 (power) |
-| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -3.2 to +3.9 ps, 58 pin checks outside at SS; top -0.8 to +3.7 ps, 2 outside at SS (missed, `signoff/pending`) | release-1.4 (make view-vs-flat) |
+| Throughput | 32 products per term per cycle | 32.0 | release-1.5 (bench on RTL), scripts/netlist_bench.sh on the routed netlists |
+| Mismatch latency, no contention | at most 16 cycles | 10, with and without holds | release-1.5 (bench), scripts/netlist_bench.sh on the routed netlists |
+| Hold response | 1 cycle | 1 | release-1.5 (bench), scripts/netlist_bench.sh on the routed netlists |
+| Setup at SS, 943 ps, OCV 5%, 28 ps | slack >= 0 | tile +5.1 ps; top +16.5 ps; flat +5.1 ps | release-1.5 (sign-off, flat timing) |
+| Hold at SS, TT and FF | slack >= 0 | tile +5.9 ps; top +7.6 ps; flat +5.9 ps (func and shift, FF) | release-1.5 (sign-off, flat timing) |
+| Insertion from the corner pin | at most 600 ps | 463.1 ps at SS, 356.0 ps at TT, 294.2 ps at FF | release-1.5 (flat timing) |
+| Skew, flat | at most 100 ps | 51.9 ps at SS, 45.0 ps at TT, 42.2 ps at FF | release-1.5 (flat timing) |
+| Engine port registers | target 444/342/284 ps +- 50 ps | 411.3 to 449.0 ps at SS, 311.6 to 345.1 ps at TT, 254.2 to 286.7 ps at FF | release-1.5 (flat timing), target in doc/integration.rst |
+| Clock slew at TT | at most 60 ps | tile 41.2 ps; top 43.3 ps | release-1.5 (sign-off) |
+| SLVT share | at most 35% | tile 1.29%, top 0.01% | release-1.5 (make slvt-final) |
+| Tile utilization | 58% | 58% at the floorplan, 60.7% placed with the tree and repair | floorplan check, release-1.5 (sign-off) |
+| Die area (outline goals) | tile 5,690 um2, top 79,300 um2 | tile 5,626.7 um2; top 78,545 um2 | release-1.5 (sign-off) |
+| Channels between tiles | at most 12 um | 6.46 and 6.50 um | release-1.5 (make rcu_top-check) |
+| Outline aspect | about 1.3 | 319.68 x 245.70 um, 1.301 | release-1.5 (make rcu_top-check) |
+| Port buffers | one at each signal pin of the top, within 5 um | 753 on the placed top and 754 on the final top with the clk pin's first clock buffer, the farthest 1.22 um from its pin; no other cell in the strips | release-1.5 (make rcu_top-check and rcu_top-final-check) |
+| Scan chains | at most 700 flops | tile 6 x 508/509; top 5 x 629/630 (clk) and 1 x 85 (apb_pclk); all 54 shift through the routed netlists | release-1.5 (scan), scripts/scan_shift.sh |
+| Static IR drop | 3% per rail (0.3% tile, 2.7% top) | tile 0.211% / 0.196%; top 1.354% / 1.439%; sum 1.565% / 1.634% | release-1.5 (ir), scripts/ir_sum.py |
+| Coverage | 90% lines and branches | top 99.6% of lines, 99.3% of branches; tile 100% and 100% | release-1.5 (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; tile 29 of 30 and 20 of 20 | release-1.5 (mutants, `--release`) |
+| Cells | tile about 24,000, top about 13,000 | tile 19,921 logic cells (22,130 placed); top 17,415 (22,873 placed) | release-1.5 (size) |
+| Power at TT, workload run | not specified | tile 3.53 mW; top 77.3 mW (SRAMs 39.9, tiles 28.3) | release-1.5 (power) |
+| Timing views against flat | at most 10 ps pessimistic, 3 ps optimistic | tile -0.2 to +2.3 ps; top -0.9 to +2.2 ps; none outside | release-1.5 (make view-vs-flat) |
 
 The goals of release 1.3, 5% below release 1.2, were the project's own goals for that release;
 the hold-buffer count is counted by scripts/hold_buffers.tcl on the routed database. All were met in
@@ -140,7 +130,8 @@ empty build folder, then `signoff run --release` at both levels and `make handof
 | 1.1 | 9a87709 (`--release` at 053614a) | Views written by `flow/view_liberty.tcl` and checked against flat timing at both levels; the top rebuilt on the tile's new views; the closing stage without the clock roots' non-default rule | SIGNOFF PASS at both levels, also with `--release`; every project check passing but the view check at the top's long input nets (listed in `signoff/pending`) | runs/release-1.1.rst, runs/release-1.1-manifest.tsv |
 | 1.2 | 43087d5 (`--release` at d2de41f) | Port buffers at the top's pins in two port strips; path-free synthesis netlists; the clock roots' rule kept from M4 up; far leaf clock buffers moved to their sinks' centre | SIGNOFF PASS at both levels, also with `--release`; every project check passing, the view check at every pin included | runs/release-1.2.rst, runs/release-1.2-manifest.tsv |
 | 1.3 | 3c4a06f (`--release` at f710b8b) | Area and power recovered: scan chains in clock order, derived repair margins, clock leaves sized to their load, the top's clock buffer at its pin, delay cells for hold, sized-down repair buffers, RVT swaps with setup slack and slew mending in the closing stage | SIGNOFF PASS at both levels, also with `--release`; every project check passing; every goal of the release met | runs/release-1.3.rst, runs/release-1.3-manifest.tsv |
-| 1.4 | a026122 (`--release` at 50d456d) | Engine-facing port budgets counted from the engine target wherever that is tighter, in every SDC and in flat timing, with a flat check of those paths; the read response without a reset and a directed bench of a core reset across a read; the top's constraints read after the stage's wires | SIGNOFF PASS at both levels, also with `--release`; every project check passing but the view check at SS (tile up to 3.87 ps and top up to 3.69 ps optimistic; listed in `signoff/pending`) | runs/release-1.4.rst, runs/release-1.4-manifest.tsv |
+| 1.4 | a026122 (`--release` at 50d456d) | Engine-facing port budgets counted from the engine target wherever that is tighter, in every SDC and in flat timing, with a flat check of those paths; the read response without a reset and a directed bench of a core reset across a read; the top's constraints read after the stage's wires | SIGNOFF PASS at both levels, also with `--release`; every project check passing but the view check at SS (tile up to 3.87 ps and top up to 3.69 ps optimistic; listed in `signoff/pending` at that release) | runs/release-1.4.rst, runs/release-1.4-manifest.tsv |
+| 1.5 | 90d1ecd (`--release` at 9b84ba0) | A buffer at the tile's clock pin, so that the tile's views hold its clock wire as an internal net; the top's second global-route hold round with the input nets held | SIGNOFF PASS at both levels, also with `--release`; every project check passing, the view check at every corner included | runs/release-1.5.rst, runs/release-1.5-manifest.tsv |
 
 ## Build and test
 
