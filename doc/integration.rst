@@ -308,15 +308,16 @@ The figures below come from the view check of run release-1.5 (runs/release-1.5.
 layouts and the sign-off command's SPEF. A difference is view minus flat, so a positive one is
 optimistic. The first table of a level gives, for each group of pins, the lowest and the highest
 difference at the group's worst pin over the six corners and modes, and the number of pin checks
-outside the bound in all of them. The second gives the same by corner and mode. ``build/checks/view_vs_flat/summary.tsv`` holds every group at every corner and
-mode, and ``scripts/view_tables.py`` prints the tables from it.
+outside the bound in all of them. The second gives the same by corner and mode.
+``build/checks/view_vs_flat/summary.tsv`` holds every group at every corner and mode, and
+``scripts/view_tables.py`` prints the tables from it.
 
 Release 1.1's views (run view-vs-flat-c) held the tile within -0.9 and +1.9 ps and missed the bound
 at 466 pin checks of the top's tap, result and scan inputs, whose nets then ran 20 to 23 fF behind
-the pin (hold up to 13.9 ps optimistic). With the buffers at the pins every check is inside: the
-tile within -0.8 and +1.9 ps, the top within -2.6 and +2.9 ps. The top's closest check to the
-bound is the hold of ``scan_out`` at SS in shift mode, 2.9 ps optimistic against 3 ps; run
-release-1.2-a read +2.55 ps there (tile -0.8 to +1.5 ps, top -2.4 to +2.6 ps). The worst pin,
+the pin (hold up to 13.9 ps optimistic). With the buffers at the pins, release 1.2's views held
+every check inside: the tile within -0.8 and +1.9 ps, the top within -2.6 and +2.9 ps. The top's
+closest check to the bound was the hold of ``scan_out`` at SS in shift mode, 2.9 ps optimistic
+against 3 ps; run release-1.2-a read +2.55 ps there (tile -0.8 to +1.5 ps, top -2.4 to +2.6 ps). The worst pin,
 ``scan_out[40]``, is chain 4 of ``u_tile6``, and the top's view of it is written on the tile's
 view, so the two views' errors add up: at SS the tile's view of ``u_tile6/scan_out[4]`` is
 1.05 ps optimistic against flat timing of the same path, and the top's own part is 1.85 ps (at TT

@@ -36,7 +36,8 @@ What changed from 1.4
        along an input net from the north edge to the band, where no row was free within the
        resizer's legalization reach.
    * - Documents
-     - The README says which release is signed off.
+     - The README says which release is signed off; the integration notes' view-accuracy tables
+       are release 1.5's.
 
 How it was built
 ================
@@ -51,14 +52,16 @@ A fresh clone at commit 90d1ecd ran ``make signoff FLOW_THREADS=12 SIGNOFF_THREA
   equal byte for byte.
 * The top's placed database and its clock tree before repair are equal byte for byte to those of
   run tile-clock-port-a, from which run groute-held-inputs started. The tree stage's repair ended as
-  there (setup -59.2 ps, hold +10.0 ps after 472 buffers), but its legalization mirrored 9,875
-  instances where that run mirrored 9,874, so the databases differ from there on. Global route held
+  there (setup -59.2 ps on the result port's registers, a figure not traced, which global route
+  brought to -1.83 ps and the closing stage met; hold +10.0 ps after 472 buffers), but its
+  legalization mirrored 9,875 instances where that run mirrored 9,874, so the databases differ from
+  there on. Global route held
   the same 625 nets and ended as run groute-held-inputs did, with setup -1.83 ps at one endpoint,
   hold +10.01 ps and no overflow; its second hold round put in 50 buffers where that run put in 51.
   Detailed route ended with 0 violations.
 * The closing stage's own final report, from the flow's session with the slow and fast corners on
-  its own extraction, reads setup +15.29 ps and hold -6.93 ps at
-  ``u_replay.u_sram_b1_hi.u_macro/addr_in[0]``. The sign-off command and flat timing, one corner a
+  its own extraction, reads a worst setup slack of +15.29 ps and a worst hold slack of -6.93 ps,
+  the latter at ``u_replay.u_sram_b1_hi.u_macro/addr_in[0]``. The sign-off command and flat timing, one corner a
   session, read every hold check met (worst +7.6 and +5.9 ps). The difference at that pin was not
   traced.
 
@@ -194,9 +197,7 @@ What the release does not contain
 The flow's session with the slow and fast corners times hold at SS with the fast corner's engine
 offset; only sign-off judges SS hold with the slow corner's. Global routing's estimate of the top's
 clock arrivals is 62 to 89 ps late of extraction at SS (measured on release 1.4's layouts), so the
-global-route stage reads an engine offset that sign-off does not. The top's tree stage ended its
-setup repair at -59.2 ps on the result port's registers, which the global-route stage then met;
-that figure was not traced. The SRAMs are the kit's abstract ``fakeram_256x64``, so the top's GDS
+global-route stage reads an engine offset that sign-off does not. The SRAMs are the kit's abstract ``fakeram_256x64``, so the top's GDS
 holds them as empty cells and their power and IR figures are estimates. The closing stage relaxes
 the clock roots' rule to the kit's spacing on M1 to M3 (runs/release-1.2.rst).
 doc/integration.rst names what was not checked.

@@ -58,7 +58,8 @@ What stays open, with its figure and cause in the records named:
   reads -6.93 ps of hold at one SRAM address pin, where sign-off and flat timing read every hold
   check met; the difference was not traced (runs/release-1.5.rst).
 - The top's tree stage ends its setup repair at -59.2 ps on the result port's registers, which
-  global route then meets; that figure was not traced (runs/release-1.5.rst).
+  global route brings to -1.83 ps and the closing stage meets; that figure was not traced
+  (runs/release-1.5.rst).
 - The flow's session with the slow and fast corners times hold at SS with the fast corner's engine
   offset; only sign-off, one corner a session, judges SS hold with the slow corner's.
 - Global routing's estimate of the top's clock arrivals is 62 to 89 ps late of extraction at SS
